@@ -1,0 +1,208 @@
+=========================
+Sycorax-CRE design review
+=========================
+
+Before design work started, the plan in the Sycorax-CRE specification was
+reviewed by reviewers who had no part in it and were given only the
+requirements and the plan. They worked concrete cases through it by reading
+and recomputing its budgets, ran nothing, and reported only faults that they
+could show with a failing case. Rows R-01 to R-15 are that review's findings,
+numbered DR-1 to DR-15 in the plan. A second review of the revised plan, made
+the same way, found R-16 to R-20. The plan was fixed after each review. Bench runs are named by their ``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 6 28 9 29 22
+
+   * - ID
+     - Plan
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R-01
+     - DR-1
+     - An idle bank keeps its last ``out_data``. Bank 3 leaves 0x4000, bank 4
+       then sends 0x3F80, and the OR tree gives 0x7F80. After reset the first
+       chunk leaves as X.
+     - serious
+     - E1 gates each bank's data and last with its ``out_valid``, which has a
+       reset and is never gated.
+     - ``+test=workload`` (consecutive chunks of one row), ``+test=resets``
+       (first chunk after reset), four-state simulation
+   * - R-02
+     - DR-2
+     - With starts spaced in plain cycles and ``ctl_go`` low for ten cycles
+       in chunk 2, bank 3 starts while bank 2 still reads. Ten beats collide,
+       chunk 2's last flag lands in chunk 3 and credits leave early.
+     - serious
+     - Read steps are counted in go cycles only, the next start goes with the
+       first go after the last step, and ``ctl_start`` and ``ctl_go`` have
+       the same latency to all banks.
+     - ``+test=stalls`` (stalls of 1, 10 and 100 cycles at every beat
+       position), assertion of at most one ``out_valid`` per cycle
+   * - R-03
+     - DR-3
+     - After a core reset alone, or a disable and enable, the engine gives 32
+       more credits to a source that still holds 32. Chunk 32 lands on chunk
+       0's slot, or is dropped and the engine deadlocks. A source with
+       credits also sends into a core in reset.
+     - serious
+     - New output ``src_active``, low in core reset and while disabled. The
+       source holds no credit while it is low and gets 32 after it rises.
+     - ``+test=resets`` (core reset in mid-traffic, first beat after reset),
+       ``+test=mask`` (disable and enable one source)
+   * - R-04
+     - DR-4
+     - The mask resets to 0xFF and changes only while idle. With one die
+       absent, chunk 0 waits forever, the engine is never idle again, and the
+       write that would disable the die is refused. A mask of 0 would start
+       banks with no input.
+     - serious
+     - Mask resets to 0, no credits until enabled, no start while the mask is
+       0. A bit can be cleared at any time and set only while idle.
+     - ``+test=mask`` (absent source removed by clearing its bit, mask of 0
+       held for many cycles)
+   * - R-05
+     - DR-5
+     - The bank's datapath gate is closed through reset when its busy flop
+       starts at 0. The gated valid pipeline never sees the synchronous reset
+       and random valid beats reach the egress.
+     - serious
+     - The gate is open while busy, while a valid beat remains in the
+       pipeline, and in every reset cycle.
+     - four-state simulation, gate-level runs from random start states,
+       ``+test=resets`` at minimum length
+   * - R-06
+     - DR-6
+     - A core reset just after the core performed an APB write, with the
+       ``pclk`` side answering ``apb_pslverr``, lets the core repeat the write
+       after reset. A reset shorter than a ``pclk`` period leaves
+       ``apb_pready`` low forever.
+     - serious
+     - The ``pclk`` side sees the core reset through an asynchronously set
+       flop, the core takes a request only after seeing the previous one
+       withdrawn, and each reset's minimum length is derived.
+     - ``+test=apb_resets`` (core reset in each cycle of a transfer, APB reset
+       in mid-handshake, access in the first cycle after each reset)
+   * - R-07
+     - DR-7
+     - The SRAM view charges 1.345 pJ per clock edge, 5.4 mW per SRAM on a
+       free 1 GHz clock. The 64 SRAMs draw about 350 mW before the 3 mW
+       estimate, and the grid is sized for the wrong current.
+     - serious
+     - ``rclk`` from the read-side gate and ``wclk`` from a gate per SRAM.
+       The 3 mW per SRAM is added to the view's figure.
+     - power and IR runs at both levels with the activity of
+       ``+test=workload``
+   * - R-08
+     - DR-8
+     - The top's 2.0% share, scaled from a recorded mesh (1.3% at 1.6 W/mm2
+       with 50 um bumps), becomes about 2.6% at 3.2 W/mm2 over the bank rows.
+     - serious as reported
+     - No change of the split. A mesh with realistic strap coverage on M8
+       and M9 and bumps at about 40 um computes well below 2%. The mesh and
+       bump pitch are sized for 3.5 W/mm2.
+     - IR runs, first full pass
+   * - R-09
+     - DR-9
+     - The 50 um crossbar band between rows A and B breaks the 12 um limit on
+       channels between banks. A 12 um band cannot carry the 1,230 nets that
+       cross it.
+     - serious as reported
+     - No change of floorplan. The banks stand around a crossbar by
+       requirement, so the band is the crossbar and not a channel. Every
+       other gap is held to 12 um and the band is reported on its own line.
+     - floorplan check in CI
+   * - R-10
+     - DR-10
+     - "Rounds once" with truncated alignment is not the exactly rounded sum.
+       1.0 + 2^-8 + 2^-20 gives 0x3F80 with fewer than 13 guard bits, and
+       1.0 - 1.0 + 2^-20 gives 0. A bench written from the words would fail.
+     - serious for verification
+     - The field keeps 16 bits below the largest significand, and the result
+       is defined as the sum of the truncated terms rounded once, with worked
+       examples.
+     - ``+test=numerics`` (cases at the edge of the field), reference model
+   * - R-11
+     - DR-11
+     - R2 at the band's centre is 364 um from C0, and the clock, reset and
+       APB pins at the inner corner land on B2's edge.
+     - minor
+     - R2 at the centre of the rows (302 um to C0), those pins on the notch
+       edge east of row B.
+     - latency report with the flat slack per bank
+   * - R-12
+     - DR-12
+     - A slot held until its chunk reaches the egress gives 29 chunks of
+       sustained skew, not 32.
+     - minor
+     - The slot is freed at its last read, with an assertion that no write
+       comes earlier. The specification states a lead of 32 and about 30
+       sustained.
+     - ``+test=stalls`` (skew of 29, 30 and 32 chunks)
+   * - R-13
+     - DR-13
+     - A duplicate of a chunk not yet freed passes the window check and
+       overwrites its slot, perhaps during its read. At base 65520, chunk 3
+       fails a plain c >= base.
+     - minor
+     - Duplicates are dropped and flagged, and every window and skew
+       comparison is modulo 2^16.
+     - ``+test=errors`` (duplicates), ``+test=window_wrap``
+   * - R-14
+     - DR-14
+     - Counters wrap after about 4.3 s of stall, and their clear sits in a
+       register that can be written only while idle.
+     - minor
+     - Counters saturate, and ``CLEAR`` can be written at any time.
+     - ``+test=regs``
+   * - R-15
+     - DR-15
+     - In ``shift`` the scan data toggles the SRAM enables at 200 MHz, so the
+       SRAMs read and write one address together. All flops hold scan data
+       afterwards.
+     - minor
+     - SRAM enables and gates are held off by ``scan_en``, and a reset must
+       follow ``shift`` (see R-20).
+     - scan shift simulation through every chain, ``+test=scan_resets``
+   * - R-16
+     -
+     - A source disabled and enabled again still has its presence bits. The
+       restarted engine adds its stale data to a chunk, or refuses its new
+       chunks as duplicates.
+     - serious
+     - A mask clear also clears that source's presence bits and framing and
+       cancels its presence update in the pipeline. ``IDLE`` includes them.
+     - ``+test=mask``
+   * - R-17
+     -
+     - ``WINDOW`` can be written while sources hold credits for the old
+       window, so their next chunks are dropped or land in the wrong slots.
+     - serious
+     - ``WINDOW`` is accepted only with ``MASK`` = 0 and ``IDLE`` = 1.
+     - ``+test=regs``, ``+test=window_wrap``
+   * - R-18
+     -
+     - A dropped chunk never returns its credit. Every error costs the source
+       one slot until it deadlocks.
+     - serious
+     - Each dropped chunk returns one credit, and the source may send it
+       again.
+     - ``+test=errors``
+   * - R-19
+     -
+     - The grids are sized for the average bank power, but the bank that
+       reads draws about twice that for 32 ns. With 8 x 5.4 mW of SRAM
+       clocks and 8 x 3 mW it takes 67 mW in 9,700 um2, or 6.9 W/mm2.
+     - serious
+     - Both grids are sized and checked with one bank reading and writing at
+       full activity in each placement, as well as for the average workload.
+     - IR runs, first full pass
+   * - R-20
+     -
+     - Only a core reset was required after ``shift``, but the APB flops are
+       on chain 8 and keep scan data.
+     - serious
+     - Both resets are required after ``shift``, each at its minimum length.
+     - ``+test=scan_resets``

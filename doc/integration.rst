@@ -1,0 +1,283 @@
+=============================
+Sycorax-CRE integration notes
+=============================
+
+``cre_top`` is one hard block for the chiplet, an L in a 509 x 382 um bounding
+box that leaves the northeast notch (x = 305 to 509 um, y = 210 to 382 um) to
+the collective sequencer. The notch is free of cells, wires and supply. The
+block contains eight instances of the hardened bank ``cre_bank``. Ports,
+registers and their outcomes are given in the Sycorax-CRE interface
+specification.
+
+
+Clocks and resets
+=================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 18 50
+
+   * - Clock
+     - ``func``
+     - ``shift``
+     - Notes
+   * - ``clk``
+     - 1.0 ns
+     - 5.0 ns
+     - core clock, set by the peers' x4 links at 16 GT/s
+   * - ``pclk``
+     - 10.0 ns
+     - 5.0 ns
+     - APB clock, asynchronous to ``clk`` in ``func``
+
+Setup is checked at SS, 0.63 V, 100 C and hold at SS and FF, with 5% OCV and
+with 30 ps of setup and 8 ps of hold uncertainty on both clocks.
+
+``rst_n`` (core) and ``presetn`` (APB) are active low and may be asserted
+asynchronously. They are released inside the block by a synchronizer in their
+own domain, so both clocks must run during and after a reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 64
+
+   * - Reset
+     - Minimum
+     - Notes
+   * - ``rst_n``
+     - 56 ns
+     - four ``pclk`` periods plus 16 ``clk`` cycles
+   * - ``presetn``
+     - 44 ns
+     - four ``pclk`` periods plus four ``clk`` cycles
+
+After scan shift, all flops hold scan data. Return ``scan_en`` and
+``test_mode`` to 0 and both clocks to their ``func`` periods, then assert both
+``rst_n`` and ``presetn``, each for at least its minimum length, before the
+first functional access. The two resets may overlap.
+
+
+Port budgets
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 26 32
+
+   * - Ports
+     - Edge
+     - Budget outside the block
+   * - ``src_valid``, ``src_data``, ``src_chunk``, ``src_last`` in,
+       ``src_credit``, ``src_active`` out
+     - sources 0 to 3 west at the crossbar band, 4 to 7 south below row A
+     - 400 ps of the 1.0 ns period, each way
+   * - ``egr_valid``, ``egr_data``, ``egr_last``, ``egr_chunk`` out,
+       ``egr_ready`` in
+     - east, below the notch
+     - 500 ps, each way
+   * - ``apb_*``
+     - notch edge
+     - 4.5 ns of the 10 ns period, each way
+   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - notch edge, east of row B
+     - 400 ps, each way, on ``clk`` (chain 8 on ``pclk``)
+   * - ``clk``, ``pclk``, ``rst_n``, ``presetn``
+     - notch edge, east of row B
+     - clocks, and resets asserted asynchronously
+
+Every output is driven straight from a flop.
+
+
+Source protocol
+===============
+
+A source may send only while its ``src_active`` is 1. After ``src_active``
+rises it receives 32 credits, at most one pulse per cycle, and one more each
+time a chunk is freed or one of its chunks is dropped. It spends one credit on
+each chunk of 32 beats, sent in consecutive cycles, with the chunk index on
+beat 0 and ``src_last`` on beat 31. Chunks sent in index order from
+``WINDOW.BASE``, one per credit, with each dropped chunk sent again, stay
+inside the engine's window of 32 chunks. When ``src_active`` falls, the source's credits are void and a chunk
+in progress is lost. The example shows source 0 enabled at cycle 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 13 13 12 14 10 28
+
+   * - Cycle
+     - ``src_active[0]``
+     - ``src_credit[0]``
+     - ``src_valid[0]``
+     - chunk index
+     - ``src_last[0]``
+     - Note
+   * - 0
+     - 0
+     - 0
+     - 0
+     -
+     - 0
+     - ``MASK[0]`` = 0
+   * - 1
+     - 1
+     - 0
+     - 0
+     -
+     - 0
+     - ``MASK[0]`` set
+   * - 2
+     - 1
+     - 1
+     - 0
+     -
+     - 0
+     - first credit
+   * - 3
+     - 1
+     - 1
+     - 1
+     - 0x0000
+     - 0
+     - beat 0 of chunk 0
+   * - 4 to 33
+     - 1
+     - 1
+     - 1
+     - ignored
+     - 0
+     - beats 1 to 30, credits 3 to 32
+   * - 34
+     - 1
+     - 0
+     - 1
+     - ignored
+     - 1
+     - beat 31
+   * - 35
+     - 1
+     - 0
+     - 1
+     - 0x0001
+     - 0
+     - beat 0 of chunk 1
+
+The first credit may come later than cycle 2, and a source may leave gaps
+between chunks but not inside one.
+
+
+Egress protocol
+===============
+
+The egress is a standard valid/ready port. Chunks leave in index order, 32
+beats each, with ``egr_last`` on beat 31 and the chunk index on
+``egr_chunk``. While ``egr_ready`` is 0 the outputs hold. At four lanes the
+egress carries one beat per cycle with ``egr_ready`` held at 1, and the next
+chunk follows without a gap. A core reset clears ``egr_valid`` at once, so the
+sink must discard a chunk that ends without ``egr_last``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 12 14 10 42
+
+   * - Cycle
+     - ``egr_valid``
+     - ``egr_ready``
+     - ``egr_chunk``
+     - ``egr_last``
+     - Note
+   * - n
+     - 1
+     - 1
+     - c
+     - 0
+     - beat 0 of chunk c transfers
+   * - n+1
+     - 1
+     - 0
+     - c
+     - 0
+     - beat 1 held
+   * - n+2
+     - 1
+     - 0
+     - c
+     - 0
+     - beat 1 still held, data unchanged
+   * - n+3
+     - 1
+     - 1
+     - c
+     - 0
+     - beat 1 transfers
+   * - n+33
+     - 1
+     - 1
+     - c
+     - 1
+     - beat 31 transfers
+   * - n+34
+     - 1
+     - 1
+     - c+1
+     - 0
+     - beat 0 of chunk c+1
+
+
+APB
+===
+
+The register block is an APB3 slave on ``pclk`` with a 12-bit address. Each
+access crosses to the core clock by a handshake, so the number of wait states
+varies with the phase between the clocks. An access made while the core is
+in reset or to an unmapped address, a write to a read-only register, and a
+refused ``CTRL`` or ``WINDOW`` write end with ``apb_pslverr`` and have no
+effect. Software
+enables the sources by setting ``CTRL.MASK`` while ``STATUS.IDLE`` is 1, after
+setting ``WINDOW`` if the first chunk is not 0.
+
+
+Bank hand-off views
+===================
+
+The bank is delivered with its GDS, a LEF abstract, a Liberty timing model for
+each corner, the netlist, SPEF for each corner and its SDC. The top expects
+the following of them.
+
+- The outline is a 3:2 rectangle (about 120 x 80 um at the current estimate)
+  with every signal pin on the north edge, and the instances may be mirrored.
+  Row A is placed at R0, rows B and C mirrored about the x axis (MX).
+- The bank routes and has its supply on M1 to M6, with supply pins on M6. The
+  top routes over a bank on M7 only and connects its grid to the M6 supply
+  pins through M7.
+- Every input goes straight into a pin register and every output comes from a
+  flop, so the top sees one register at each bank pin.
+- One set of input and output budgets holds at all eight placements. It is
+  derived from the farthest placement, whose westmost pin (bank 6) is 302 um
+  from the crossbar register R2.
+- The Liberty model carries the bank's clock insertion delay, against which
+  the top balances its tree at each bank's ``clk`` pin.
+- ``rst_n`` is synchronous and comes from the top's reset pipeline, with the
+  same depth for all banks.
+- The bank's static IR drop is at most 1.0% with its supply pins held ideal.
+- The four scan chains shift at 5.0 ns and are joined into top chains 0 to 7.
+
+
+Power and IR drop
+=================
+
+The 3% static drop limit is shared as 1.0% in the bank and 2.0% at the top,
+since the two drops add. Each SRAM is taken at 3 mW (an estimate) on top of
+the SRAM view's clock figure. The top is fed from a bump array over the die,
+and its drop is computed with a bump pitch of 40 um. That pitch is an
+assumption until the IR runs of the first full pass confirm it. The grids are
+checked for the average workload and for one bank reading and writing at full
+activity, about 6.9 W/mm2 over that bank.
+
+
+Not yet signed off
+==================
+
+No level has completed a full pass. Timing at the SRAM pins, power and IR drop
+rest on the SRAM's typical-only view and are estimates. The bump pitch is an
+assumption, and the bank outline, the crossbar band height and the bank budgets
+follow from the first synthesis and global route.

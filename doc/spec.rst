@@ -1,0 +1,715 @@
+=========================
+Sycorax-CRE specification
+=========================
+
+Sycorax-CRE is the collective reduction engine of the training chiplet. During
+an all-reduce it takes one buffer from each of eight sources (seven peer dies
+over die-to-die links, and its own die), adds them element by element in BF16
+and sends the reduced buffer out in chunk order. It is built in ASAP7 for a
+1.0 GHz core clock as two levels. The bank partition ``cre_bank`` is hardened
+once and placed eight times. The top level ``cre_top`` holds the port
+registers, the alignment control, the crossbar, the egress and the APB
+registers.
+
+This specification is the plan of the design, with its floorplan and clocking.
+What is seen at the ports and in the registers is given in the Sycorax-CRE
+interface specification, and the review of this plan in the Sycorax-CRE design
+review.
+
+
+Data flow
+=========
+
+A source sends a chunk of 256 bytes as 32 consecutive beats of 64 bits, four
+BF16 elements per beat. Chunk c is stored in bank c mod 8, slot (c div 8) mod 4,
+in that bank's SRAM for the source, at address {slot, beat}. A bank holds eight
+two-port 128 x 64 SRAMs, one per source, each with four slots of 32 beats. The
+64 SRAMs therefore give each source a window of 32 chunks.
+
+The alignment control at the top keeps a presence bit for each source and each
+window position (c mod 32). When all enabled sources hold the next chunk, it
+starts that chunk's bank. The bank reads one beat of the slot from all eight
+SRAMs at a time, reduces each element across the sources and sends a result
+beat to the top. Starts go in chunk order and only one bank reads at a time, so
+the top merges the eight bank outputs with a pipelined OR tree into the egress
+FIFO, and the chunks leave in index order on one 64-bit valid/ready port. Once
+the last beat of a chunk has been read, its slot is free and each enabled
+source gets one credit back.
+
+At four lanes per bank the engine takes in eight beats and sends out one beat
+per cycle, sustained.
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 8 22 70
+
+   * - Level
+     - Unit
+     - Function
+   * - top
+     - ``cre_src_port`` (x8)
+     - R1 port register, framing and window checks for one source
+   * - top
+     - ``cre_align``
+     - windows, presence, credits, start order, chunk free
+   * - top
+     - ``cre_xbar``
+     - R2 crossbar registers and per-bank write enables, bank output OR tree
+       (E1, E2)
+   * - top
+     - ``cre_egress``
+     - egress FIFO, stop/go to the banks, valid/ready output register
+   * - top
+     - ``cre_apb``
+     - APB slave on ``pclk`` and its handshake to the core clock
+   * - top
+     - ``cre_regs``
+     - control, status and counters on the core clock
+   * - bank
+     - ``cre_bank_wr``
+     - R3 pin registers and R4 write registers for the eight sources
+   * - bank
+     - ``cre_bank_rd``
+     - read sequencer for the started slot, paced by ``ctl_go``
+   * - bank
+     - ``cre_reduce_lane`` (x ``LANES``)
+     - one BF16 reduction lane
+   * - both
+     - ``cre_sram_2p``, ``cre_clock_gate``, ``cre_sync``, ``cre_reset_sync``
+     - wrappers for the SRAM, the ICG cell and the synchronizers
+
+The constants are in ``cre_pkg``. ``LANES`` is 4 and may be set to 2, and the
+bank reads it from the package, with no parameter override at the instance.
+
+
+Pipeline and latency
+====================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 60 16
+
+   * - Path
+     - Stages, one clock edge each
+     - Edges
+   * - Source port to SRAM write
+     - R1 port register (top), R2 crossbar register (top), R3 pin register
+       (bank), R4 write register (bank), SRAM write
+     - 5, at all banks
+   * - Bank output pin to egress port
+     - E1 row OR register, E2 merge register, FIFO entry, egress output
+       register
+     - 4 with ``egr_ready`` high and the FIFO empty
+
+The write path has no bypass, so its latency is the same for all banks. Its
+two long wires, R1 to R2 (port to the crossbar) and R2 to R3 (crossbar to the
+farthest bank pin), get a whole cycle each, and the floorplan keeps both within
+about 300 um. E1 gates each bank's ``out_data`` and ``out_last`` with its
+``out_valid``, because the bank's datapath registers have no reset and keep
+their last value while their clock is gated.
+
+The read side is paced by ``ctl_go``. The top counts the read steps of the
+running chunk only in cycles in which it asserts ``ctl_go``. It sends the next
+chunk's ``ctl_start`` together with the first go after the running chunk's last
+step, and that go is step 0 of the new chunk. ``ctl_start``, ``ctl_slot``,
+``ctl_mask`` and ``ctl_go`` pass through the same number of registers to all
+banks, so two banks never read in the same cycle and consecutive chunks leave
+without a bubble. Inside the bank the control pins are registered at edge 1,
+the step's read address at edge 2, and the SRAMs are read at edge 3. The lane
+stages and the output register follow.
+
+A chunk takes ``STEPS`` = 128 / ``LANES`` go cycles (32 at four lanes). At two
+lanes each beat is read once and held for two steps, and the bank sends a
+result beat every second step, so the egress carries half a beat per cycle.
+
+The top lowers ``ctl_go`` when the free space in the egress FIFO no longer
+covers the beats that go cycles already sent can still produce. The bank
+pipeline never stalls and the FIFO cannot overflow. A chunk is freed at a fixed
+delay after its last step is sent, no earlier than the SRAM read edge of that
+step.
+
+
+Reduction
+=========
+
+Each lane reduces one element position across the sources enabled in the
+chunk's ``ctl_mask``. An input is s | e[7:0] | f[6:0]. A source outside the
+mask, a zero and a subnormal input (e = 0) all count as zero, and subnormal
+results are flushed. The result is computed as follows.
+
+1. If an enabled input is a NaN (e = 255, f not 0), or +inf and -inf are both
+   present, the result is 0x7FC0. Otherwise an infinite input gives that
+   infinity (0x7F80 or 0xFF80).
+2. A nonzero input has the significand m = {1, f} (8 bits). emax is the
+   largest e among them. With no nonzero input the result is 0x0000.
+3. Each input gives the term t = floor(m * 2^16 / 2^(emax - e)), 24 bits
+   unsigned and 0 when emax - e is 24 or more, negated when s = 1.
+4. S is the sum of the terms in 28-bit two's complement. If S = 0 the result is
+   0x0000, also for -0 + -0.
+5. M = \|S\| and p is the position of its leading one. The value is
+   M * 2^(emax - 150). M is rounded to the 8 bits p-7 to p, to nearest with
+   ties to even, with bit p-8 as the guard bit and the OR of the bits below it
+   as sticky. For p < 8, M is exact.
+6. The biased exponent is E = emax + p - 23, plus 1 if rounding carries out of
+   the significand. E of 255 or more gives infinity with the sign of S, and E
+   of 0 or less gives zero with the sign of S (0x0000 or 0x8000). Otherwise the
+   result is the sign of S, E and the 7 fraction bits.
+
+The sum of the aligned terms is an integer, so the result depends neither on
+the order of the sources nor on the shape of the adder tree. Note that it is
+not the exactly rounded sum of the inputs. Each term keeps only 16 bits below
+the leading significand before the add, and a smaller term is dropped (row 2
+below).
+
+.. list-table:: Worked examples (terms and S in hex)
+   :header-rows: 1
+   :widths: 4 26 6 20 11 11 22
+
+   * - #
+     - Inputs
+     - emax
+     - Terms
+     - S
+     - p, guard, sticky
+     - Result
+   * - 1
+     - 0x3F80 (1.0), 0x3B80 (2^-8), 0x3580 (2^-20)
+     - 127
+     - 800000, 8000, 8
+     - 808008
+     - 23, 1, 1
+     - 0x3F81, rounded up
+   * - 2
+     - 0x3F80 (1.0), 0x3B80 (2^-8), 0x3080 (2^-30)
+     - 127
+     - 800000, 8000, 0
+     - 808000
+     - 23, 1, 0
+     - 0x3F80, a tie kept even. The exact sum would round to 0x3F81.
+   * - 3
+     - 0x3F80 (1.0), 0xBF80 (-1.0), 0x3580 (2^-20)
+     - 127
+     - 800000, -800000, 8
+     - 8
+     - 3, exact
+     - 0x3580 (2^-20), E = 107
+   * - 4
+     - 0x7F7F (largest finite) from all eight sources
+     - 254
+     - FF0000 eight times
+     - 7F80000
+     - 26, 0, 0
+     - 0x7F80, E = 257 overflows
+   * - 5
+     - 0x3F80 (1.0), 0x3B80 (2^-8) from three sources
+     - 127
+     - 800000, 8000, 8000, 8000
+     - 818000
+     - 23, 1, 0
+     - 0x3F82, a tie rounded up to even
+   * - 6
+     - 0x3FFF (1.9921875), 0x3B80 (2^-8)
+     - 127
+     - FF0000, 8000
+     - FF8000
+     - 23, 1, 0
+     - 0x4000 (2.0), carry out, E = 128
+   * - 7
+     - 0x3FC0 (1.5), 0xBF80 (-1.0)
+     - 127
+     - C00000, -800000
+     - 400000
+     - 22, 0, 0
+     - 0x3F00 (0.5), E = 126
+   * - 8
+     - 0xBF80 (-1.0), 0xBB80 (-2^-8), 0xB580 (-2^-20)
+     - 127
+     - -800000, -8000, -8
+     - -808008
+     - 23, 1, 1
+     - 0xBF81, rounding acts on \|S\|
+   * - 9
+     - 0x7F00 (2^127), 0x7F00 (2^127)
+     - 254
+     - 800000, 800000
+     - 1000000
+     - 24, 0, 0
+     - 0x7F80, E = 255 overflows
+   * - 10
+     - 0x80C0 (-1.5 * 2^-126), 0x0080 (2^-126)
+     - 1
+     - -C00000, 800000
+     - -400000
+     - 22, 0, 0
+     - 0x8000, E = 0 is flushed with the sign of S
+   * - 11
+     - 0x4040 (3.0), 0xC000 (-2.0), 0xBF80 (-1.0)
+     - 128
+     - C00000, -800000, -400000
+     - 0
+     - none
+     - 0x0000
+
+.. list-table:: Special inputs
+   :header-rows: 1
+   :widths: 50 15 35
+
+   * - Inputs (all enabled unless stated)
+     - Result
+     - Rule
+   * - 0x8000 (-0), 0x8000 (-0)
+     - 0x0000
+     - S = 0
+   * - 0x0040 (subnormal), 0x3F80 (1.0)
+     - 0x3F80
+     - subnormal counts as zero
+   * - 0x0040 (subnormal), all others zero
+     - 0x0000
+     - no nonzero input
+   * - 0x7F80 (+inf), 0xC040 (-3.0)
+     - 0x7F80
+     - infinity wins
+   * - 0x7F80 (+inf), 0xFF80 (-inf), 0x3F80
+     - 0x7FC0
+     - both infinities
+   * - 0x7FC1 (NaN), 0x7F80 (+inf)
+     - 0x7FC0
+     - NaN wins
+   * - 0xFFC0 (NaN, sign set), 0x3F80
+     - 0x7FC0
+     - the NaN's sign is not kept
+   * - 0x7FC0 (NaN) from a disabled source, 0x3F80
+     - 0x3F80
+     - a disabled source counts as zero
+
+The reference model in Python and the testbench compute this definition.
+
+
+Window and credits
+==================
+
+``base`` is the oldest chunk not yet freed and ``next`` the next chunk to
+start. Both reset to 0 and are set by a write to ``WINDOW``. A source may send
+any chunk in [base, base + 32), modulo 2^16, in any order. Window and skew
+comparisons are made modulo 2^16, so at base = 65520 chunk 3 is inside the
+window (offset 19) and chunk 16 is not (offset 32).
+
+A source holds no credit while its ``src_active`` is low. After
+``src_active`` rises the engine sends it 32 credits, one pulse per cycle at
+most. A source spends one credit per chunk. When a chunk is freed, one credit
+is queued to each enabled source.
+
+The engine drops a chunk that lies outside the window, that the source already
+holds, or whose last flag is on the wrong beat, and flags it in ``STATUS``. A
+dropped chunk returns one credit to its source at the chunk's end, so an error
+does not shrink the window, and the source may send the chunk again. Without
+that credit the source would lose one slot per error and finally deadlock
+(R-18).
+
+The window gives a fast source a lead of 32 chunks. When the slow sources have
+sent nothing, the fast one can fill all 32 positions. At full rate the
+sustained skew is about 30 chunks, because two positions stay held. Take the
+slowest source writing chunk n+1 while chunk n is read. Chunk n is base
+and keeps its slots until its last read, and chunk n+1 keeps its position until
+the slowest source's last beat. The fastest source can then hold up to chunk
+n+31, which is 30 chunks ahead of n+1. ``SKEW.CURRENT`` shows 30 in that state
+(31 chunks present for the fast source, 1 for the slow one). Holding a slot
+until its chunk left the egress would cost one more position (R-12).
+
+Chunk c+32 reuses the slot of chunk c. It enters the window only when c has
+been freed, which is no earlier than the last read of c, so its writes always
+follow that read.
+
+A presence bit for source s and chunk c is set when the write of the chunk's
+last beat leaves R2, in the same edge. It is cleared when the chunk is freed,
+together with the presence bits of all other sources at that position.
+
+
+Enable mask, window base and idle
+=================================
+
+``CTRL.MASK`` enables the sources. It resets to 0x00, so no source gets credits
+until software enables it, and no chunk starts while the mask is 0. A write
+that sets a bit from 0 to 1 is accepted only while the engine is idle, and a
+write that sets no bit is accepted at any time. A refused write has no effect
+and ends with ``apb_pslverr``.
+
+Clearing ``MASK[s]`` does the following in one cycle. ``src_active[s]`` falls,
+all presence bits of s are cleared, the framing of s returns to beat 0, a
+presence update for s in that cycle is cancelled and the credits queued for s
+are discarded. Source s adds zero to the chunks started afterwards, so a chunk
+that waited only for s can start. Chunks already started keep the
+``ctl_mask`` they were started with. Without the presence clear, a source
+disabled and enabled again would find its old bits and the engine would sum
+stale data or refuse the new chunks as duplicates (R-16).
+
+``WINDOW`` can be written only while ``MASK`` is 0 and the engine is idle. The
+write sets ``base``, ``next`` and the egress chunk counter. With a source
+enabled it would move the window under credits the source already holds
+(R-17).
+
+The engine is idle (``STATUS.IDLE``) when all of these hold:
+
+- no presence bit is set and no source is inside a chunk,
+- no write is in R1, R2 or the bank write registers,
+- no chunk has been started and not yet freed, and no bank is busy,
+- the egress FIFO is empty and ``egr_valid`` is 0.
+
+
+Hazards
+=======
+
+These are the places where requests meet on one resource. The interface
+specification gives each outcome as seen at the ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - A start for chunk c while the last beats of c are still between R2 and
+       the SRAM
+     - The start is allowed. After the presence edge a beat needs two more
+       edges to reach its SRAM, while the start needs at least four to read
+       beat 0, and beat 31 is read 31 steps after beat 0.
+   * - Chunk c+32 written into the slot of chunk c
+     - Its beat 0 passes the window check only after c is freed, and the free
+       comes no earlier than the last read of c. The bank asserts that no write
+       to a slot precedes the last read of its previous chunk.
+   * - Beat 0 of chunk c+32 in the cycle in which chunk c is freed
+     - The order is free. The chunk is accepted, or dropped with
+       ``WINDOW_ERR`` and its credit returned.
+   * - The presence bit of chunk c set while chunk c-32 is freed
+     - These cannot meet. Chunk c is inside the window only after c-32 has
+       been freed.
+   * - A duplicate of a chunk that is present, started but not freed, or sent
+       right before it with its presence bit not yet set
+     - Dropped with ``DUP_ERR``, nothing written, one credit returned. A
+       duplicate sent right behind its original must be caught before the
+       original's presence bit is set, or it would spend a credit that no free
+       returns.
+   * - A chunk outside the window, including across the 16-bit wrap
+     - Dropped with ``WINDOW_ERR``, nothing written, one credit returned.
+   * - A last flag on beat k < 31, or none on beat 31
+     - Dropped with ``FRAME_ERR`` at the end of beat k or 31, one credit
+       returned, and the next beat is beat 0. Beats already written stay in a
+       slot that nothing owns.
+   * - ``MASK[s]`` cleared while s is inside a chunk
+     - The chunk is abandoned. Beats of s already past R1 still reach the SRAM
+       of s, but chunks started after the clear carry ``ctl_mask[s]`` = 0 and
+       do not add them.
+   * - ``MASK[s]`` cleared in the cycle in which a presence bit of s would be
+       set
+     - The clear wins and the bit stays 0.
+   * - ``MASK`` bit set, or ``WINDOW`` written, while the engine is not idle
+     - Refused with ``apb_pslverr``, no effect.
+   * - Egress stopped for many cycles with all sources running
+     - ``ctl_go`` falls, no beat is lost and the egress outputs hold. Frees
+       stop, so the sources stall once their credits run out.
+       ``EGRESS_STALL`` and ``STALL`` count the cycles.
+   * - A core reset or an APB reset alone, in mid-traffic or mid-handshake
+     - As in Resets below.
+
+
+Resets
+======
+
+``rst_n`` resets the core (everything on ``clk``) and ``presetn`` the APB side
+(everything on ``pclk``). Both are active low and asserted asynchronously at
+the top. Each is synchronized in its own domain by ``cre_reset_sync`` (two
+flops, asynchronous assertion, synchronous release), which ``test_mode``
+bypasses. The core reset then passes through the top's reset pipeline and
+reaches all banks through the same number of registers, as a synchronous
+``rst_n`` that the bank registers at its pin. All other registers have a
+synchronous reset or none, because the ASAP7 scan flops have no asynchronous
+reset, and datapath registers have none. Both clocks must run during and after
+a reset, since the releases are synchronous.
+
+A core reset alone returns the whole core to its reset state. ``MASK`` is 0,
+``base`` and ``next`` are 0, presence, counters and error flags are clear, the
+FIFO is empty, ``egr_valid`` and ``src_active`` are 0 and the banks are idle.
+The bank's datapath clock gate is open in every reset cycle, so the reset also
+reaches the gated registers (R-05). The APB side sees the core reset through a
+flop that ``rst_n`` sets asynchronously and that is synchronized to ``pclk``.
+A pending access then ends with ``apb_pslverr``, and an access made while the
+core is in reset completes with ``apb_pslverr`` and has no effect. A request
+that the core performed before the reset is not repeated after it, because the
+core accepts a new request only after it has seen the previous one withdrawn
+(R-06).
+
+An APB reset alone returns the ``pclk`` side to idle with no access in
+progress. The core registers, the data path and the credits are not affected,
+and a request the core had already performed stays performed.
+
+.. list-table:: Minimum reset lengths at the nominal clocks
+   :header-rows: 1
+   :widths: 10 70 20
+
+   * - Reset
+     - What it must cover
+     - Minimum
+   * - ``rst_n``
+     - Four ``pclk`` periods on the APB side: two edges for the synchronizer
+       of the core-reset flag, one to end a pending access and withdraw its
+       request, and one for the unknown phase of ``rst_n`` against ``pclk``.
+       Then 16 ``clk`` cycles for the core reset pipeline: ``cre_reset_sync``
+       (two edges), the pipeline to the banks and the bank's pin register. The
+       16 cycles are the RTL's depth plus margin.
+     - 4 x 10 ns + 16 x 1 ns = 56 ns
+   * - ``presetn``
+     - Four ``pclk`` periods: ``cre_reset_sync`` (two edges), one to clear the
+       request and one for the phase. Then four ``clk`` cycles for the core's
+       synchronizer of the request (two edges), the fall of the acknowledge
+       and the phase.
+     - 4 x 10 ns + 4 x 1 ns = 44 ns
+
+We add the two parts of the core reset instead of overlapping them. It costs
+16 ns and keeps the figure valid wherever the handshake's core side sits in the
+reset pipeline. The APB reset must last until the core has seen the request
+withdrawn and lowered its acknowledge. A shorter one would let the ``pclk``
+side leave reset with a stale acknowledge and complete its next access at
+once.
+
+After ``shift`` all flops hold scan data, the APB flops on chain 8 included.
+Both ``rst_n`` and ``presetn`` must then be asserted, each for at least its
+minimum length, with ``scan_en`` and ``test_mode`` at 0 and both clocks at
+their ``func`` periods, before the first functional access (R-20). The two
+resets may overlap.
+
+
+Modes
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 14 14 48
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - Clocks
+     - Behaviour
+   * - ``func``
+     - 0
+     - 0
+     - ``clk`` 1.0 ns, ``pclk`` 10.0 ns
+     - normal operation
+   * - ``shift``
+     - 1
+     - 1
+     - both 5.0 ns
+     - The scan chains shift. The reset synchronizers are bypassed and the ICGs
+       are enabled through their test pin, except the SRAM gates.
+
+In ``shift`` the SRAM read and write enables and the SRAM clock gates are held
+off by ``scan_en``. Otherwise the scan data on the enable flops would read and
+write the SRAMs at 200 MHz (R-15).
+
+
+Clocks
+======
+
+``clk`` is the core clock (1.0 ns) and ``pclk`` the APB clock (10.0 ns),
+asynchronous to each other in ``func``. Uncertainty is 30 ps for setup and
+8 ps for hold on both clocks in both modes. The only crossings are the core
+reset flag into ``pclk`` and the APB request and acknowledge, each through
+``cre_sync``. Address and data of an access stay stable on the ``pclk`` side
+from before the request rises until the acknowledge returns, so they need no
+synchronizer. Likewise the core holds the read data stable from before the
+acknowledge rises until the request falls. Each crossing is bounded by a
+maximum delay of one ``clk`` period.
+
+The top's clock tree drives the ``clk`` pin of each bank, balanced against the
+bank's insertion delay, so that the registers on both sides of a bank pin
+see the same clock within the budget. Each bank's tree is built once, in the
+bank.
+
+The bank has three kinds of clock gate, all behind ``cre_clock_gate``:
+
+- Each SRAM has a gate for its ``wclk``, enabled by R4's write enable, so the
+  gate opens for the write edge only.
+- The ``rclk`` of the eight SRAMs comes from one read-side gate, enabled by
+  the read request.
+- The lanes and the read-side datapath run on a gated clock that is on while
+  the bank is busy, while a valid beat remains in its pipeline, and in every
+  reset cycle.
+
+The SRAM gates exist because the SRAM view charges 1.345 pJ for every edge of
+``rclk`` and of ``wclk``. On a free 1 GHz clock that is 1.345 pJ x 2 edges x 2
+pins x 1 GHz = 5.4 mW per SRAM, or 344 mW for the 64 SRAMs before any access
+(R-07). With the gates, an SRAM's ``wclk`` runs only while its source writes to
+that bank and its ``rclk`` only while the bank reads, each one cycle in eight
+at full rate, which brings the 64 SRAMs to about 43 mW. The test enable of
+the datapath gate is ``test_mode``, and that of the SRAM gates is 0.
+
+The SRAM has a Liberty view at the typical corner only. Its timing carries a
+10% derate and 50 ps of hold margin at each pin, and the figures that rest
+on this view (SRAM timing, power and IR drop) are estimates.
+
+
+Power and IR drop
+=================
+
+Each SRAM is taken at 3 mW (an estimate) in addition to the view's clock
+figure, for power and for IR drop. The 64 SRAMs then add 192 mW to the logic,
+about 3.5 W/mm2 over the bank rows on average. The bank that reads draws about
+twice that for the 32 ns of its chunk, when its SRAMs are also written at full
+rate. With 8 x 5.4 mW of SRAM clocks and 8 x 3 mW it takes 67 mW in 9,700 um2,
+or 6.9 W/mm2 (R-19). Both grids are therefore sized and checked for the average
+workload and for one bank reading and writing at full activity, at each of the
+eight placements.
+
+The static drop limit is 3% per rail. A bank cell is fed through the top grid
+(bumps, M9 and M8 straps, M7 down to the bank's supply pins on M6) and then
+through the bank grid (M6 down to M1). The two drops are in series and add,
+so the limit is split into 1.0% inside the bank and 2.0% at the top. The top
+gets the larger share because its straps carry the current of all eight banks
+and of the crossbar between bumps, while a bank's path from its M6 pins to its
+rows is at most 80 um long. The top is fed from a bump array over the die, at
+an assumed pitch of 40 um.
+
+
+Floorplan
+=========
+
+Bank
+----
+
+The bank is a 3:2 landscape rectangle at 54% starting utilization, sized from
+its synthesized cell area plus its macro area. At the estimate of about
+3,000 um2 of cells and 8 x 8.36 x 33.6 = 2,250 um2 of SRAM this is
+5,250 / 0.54 = 9,700 um2, which is about 120 x 80 um. The outline is derived
+again from each synthesis.
+
+The eight SRAMs stand in one row along the south edge, in mirrored pairs whose
+pin edges face a shared channel, with the SRAM of source s below the pins of
+source s. They take 67 um of the 120 um edge, which leaves about 53 um for the
+four pin channels and the halos, and 34 um of the 80 um height. R3 and R4 sit
+in the strip under the pin edge and beside the SRAMs, and the lanes in the
+middle. The bank routes and carries its supply on M1 to M6, with supply pins on
+M6.
+
+All 667 signal pins are on the north edge at R0. Spread over 120 um,
+that is one pin per 180 nm. On M5, with its 48 nm pitch, this is one pin in
+about four tracks.
+
+Top
+---
+
+The top is an L in a 4:3 bounding box, with the sequencer's notch (40% of the
+width by 45% of the height) at the northeast. The notch is kept free of cells,
+wires and supply. The banks stand in three rows of 3, 3 and 2.
+
+- Row A (banks 0, 1, 2, west to east) at R0 with pins north, facing the band.
+- The crossbar band above row A, holding R1, R2, the alignment control, the
+  576 broadcast write nets, the OR tree and the bank control.
+- Row B (banks 3, 4, 5) mirrored (MX) with pins south, facing the band.
+- Row C (banks 6, 7) in the northwest arm above row B, mirrored with pins
+  south. Its pins are reached over row B on M7.
+
+The south arm holds row A, the band and row B, so 0.55 H = 2 h + band, with h
+the bank height, and W = 4/3 H. With h = 80 um and a band of 50 um, H = 210 /
+0.55 = 382 um and W = 509 um. A row of three banks with two 12 um channels is
+3 x 120 + 2 x 12 = 384 um long. The notch covers x = 305 to 509 um and
+y = 210 to 382 um, so the north edge of B2 (x = 264 to 384 um) meets it.
+
+::
+
+        y (um)
+        382 +------------------------------+
+            |                              |     notch (sequencer)
+        302 |+----------+ +----------+     |
+            ||    C0    | |    C1    |     |
+        222 |+----------+ +----------+     |
+        210 |+----------+ +----------+ +---+------+------------+  clock, reset, test
+            ||    B0    | |    B1    | |    B2    |            |  and APB pins
+        130 |+----------+ +----------+ +----------+ egress FIFO|
+        105 |== crossbar band, R2 at x = 192 ====   APB logic, |=> egress
+         80 |+----------+ +----------+ +----------+ reset and  |
+            ||    A0    | |    A1    | |    A2    | clock entry|
+          0 +--------------------------------------------------+
+            0           132         264         384           509  x (um)
+            sources 0-3 enter on the west edge at the band, 4-7 on the south edge
+
+Channels between neighbouring banks are at most 12 um (between the banks of a
+row and between rows B and C). The banks stand around a crossbar by
+requirement, so the band between rows A and B is the crossbar itself and not a
+channel. The floorplan check measures every other gap against 12 um and
+reports the band height on its own line (R-09). The band starts at 50 um and
+is set from the congestion of the global route.
+
+The region east of the rows and below the notch (x = 384 to 509 um) holds the
+egress FIFO, the APB logic and the reset and clock entry. Above row C, the
+northwest arm has about 80 um of height that the banks do not need.
+
+R2 sits at the centre of the rows, x = 192 um, in the middle of the band at
+y = 105 um. The farthest bank pin is the westmost pin of C0 (about x = 7 um,
+y = 222 um), at 185 + 117 = 302 um. The next farthest, the outer pins of A0,
+A2, B0 and B2, are about 210 um away. Sources 0 to 3 enter on the
+west edge at the band, at most 192 + 25 = 217 um from R2. Sources 4 to 7 enter
+on the south edge below row A and run north over row A on M7 to their port
+registers in the band. The farthest, at x = 384 um, is 192 + 105 = 297 um from
+R2. R2 at the band's centre instead would put C0 at 364 um (R-11).
+
+.. list-table:: Pin edges of the top
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - Interface
+     - Pins
+     - Edge
+   * - sources 0 to 3
+     - 336
+     - west, at the band
+   * - sources 4 to 7
+     - 336
+     - south, below row A
+   * - egress
+     - 83
+     - east, below the notch
+   * - APB
+     - 81
+     - notch edge
+   * - clocks, resets, test
+     - 24
+     - notch edge, east of row B
+
+
+Scan
+====
+
+Flops become scan flops in the flow of each level, and no chain mixes clocks.
+The bank has four chains (``scan_in[3:0]``, ``scan_out[3:0]``), balanced by the
+stitcher. The top has nine. Chain k (0 to 7) runs from the top's
+``scan_in[k]`` through the top's core flops near bank k, then through the four
+chains of bank k in order, and leaves on ``scan_out[k]``. Chain 8 holds the
+``pclk`` flops only. In the RTL the top connects bank k's ``scan_in[0]`` to
+``scan_in[k]``, each following bank chain to the previous chain's output, and
+``scan_out[k]`` to the bank's ``scan_out[3]``, with ``scan_out[8]`` at 0. The
+stitcher then inserts the top's flops. The bank ties its ``scan_out`` to 0
+in the RTL.
+
+
+Model checking
+==============
+
+The source protocol (credits, window, presence, start and free) and the
+alignment pipeline that reads and writes the presence state are model-checked
+with rumur. The pipeline model is written cycle by cycle with the stalls and
+bypasses stated here. Both models check slot ownership, data, chunk order and
+deadlock, and ``make model`` runs them outside CI.
+
+
+Verification
+============
+
+The self-checking testbench at ``cre_top`` is written from this specification
+and the interface specification, and checks each egress beat against the
+Python reference model of the reduction. Its runs cover a sustained workload,
+which measures the throughput and gives the switching activity for power, and
+directed runs for the numerics, egress stalls, resets of each domain, the
+window and its wrap, the errors, the enable mask, the registers and the reset
+after scan. The bank is tested where it stands, in all eight placements. A
+four-state simulation checks that no control output is unknown after reset,
+and a scan shift simulation runs through every chain.
