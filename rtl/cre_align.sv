@@ -246,6 +246,17 @@ module cre_align
 
   assign free = free_pipe[FREE_DELAY-1];
 
+  // A start beyond the window would read the presence row of an older chunk.
+  // The free follows the last step by FREE_DELAY cycles, so at most two
+  // chunks are started and not freed; the protocol model shows the bound
+  // breaks only if the free is delayed.
+  always_ff @(posedge clk) begin
+    if (rst_n && issue_start) begin
+      assert (CHUNK_WIDTH'(next - base) < CHUNK_WIDTH'(WINDOW))
+        else $error("start of chunk %0d beyond the window at base %0d", next, base);
+    end
+  end
+
   // Skew: spread of held chunks over enabled sources, one compare per stage
   localparam int PAIRS = NUM_SOURCES / 2;
   localparam int QUADS = NUM_SOURCES / 4;
