@@ -1,0 +1,157 @@
+# Physical flow of cre_bank and cre_top on OpenROAD-flow-scripts
+#
+# Each stage reruns when the content of one of its inputs changes. A stage's
+# inputs are listed in a digest file (STAGE.sum, written by flow/stamp.py only
+# when it differs), and the stage's marker (STAGE.done) depends on that file.
+
+FLOW_BUILD ?= build/flow
+FLOW_CORES ?= 8
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv rtl/*.svh))
+BANK_RTL ?= $(RTL_FILES)
+
+# The top takes the bank from its views, not its RTL: the front end would
+# otherwise still elaborate the bank and clash with the views' black box.
+TOP_RTL ?= $(filter-out %/cre_bank.sv,$(RTL_FILES))
+
+# The platform overwrites DONT_USE_CELLS from a design's config, so it goes on
+# the command line. DFFHQx4 has no scan twin: flops must map to DFFHQN.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+BANK_BUILD := $(FLOW_BUILD)/cre_bank
+TOP_BUILD := $(FLOW_BUILD)/cre_top
+BANK_RESULTS := $(BANK_BUILD)/results/asap7/cre_bank/base
+TOP_RESULTS := $(TOP_BUILD)/results/asap7/cre_top/base
+BANK_VIEWS := $(BANK_BUILD)/views
+
+# Stage the bank's views are written from. Before the tree, the view would
+# carry the unbuffered clock gates' delays as clock latency, so the earliest
+# is the tree.
+BANK_VIEW_STAGE ?= 4_cts
+
+FLOW_COMMON := flow/common.mk
+FLOW_SETTINGS := --var 'FLOW_DONT_USE=$(FLOW_DONT_USE)'
+
+# $(call orfs,LEVEL,TARGETS,RTL): make's own log goes to LEVEL/STAGE.log
+define orfs
+$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) \
+	WORK_HOME=$(abspath $(FLOW_BUILD)/$(1)) \
+	NUM_CORES=$(FLOW_CORES) \
+	DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+	$(if $(3),VERILOG_FILES='$(abspath $(3))') \
+	BANK_VIEWS=$(abspath $(BANK_VIEWS)) \
+	$(2) > $(FLOW_BUILD)/$(1)/$(notdir $(basename $@)).log 2>&1 || \
+	{ tail -40 $(FLOW_BUILD)/$(1)/$(notdir $(basename $@)).log; exit 1; }
+endef
+
+.PHONY: bank-synth bank-floorplan bank-place bank-cts bank-views top-synth top-floorplan top-place
+.PHONY: bank-report top-report flow-check flow-clean
+.PHONY: FORCE
+FORCE:
+
+bank-synth: $(BANK_BUILD)/synth.done
+bank-floorplan: $(BANK_BUILD)/floorplan.done
+bank-place: $(BANK_BUILD)/place.done
+bank-cts: $(BANK_BUILD)/cts.done
+bank-views: $(BANK_BUILD)/views.done
+top-synth: $(TOP_BUILD)/synth.done
+top-floorplan: $(TOP_BUILD)/floorplan.done
+top-place: $(TOP_BUILD)/place.done
+
+# Bank synthesis
+$(BANK_BUILD)/synth.sum: FORCE
+	@python3 flow/stamp.py $@ $(BANK_RTL) $(FLOW_COMMON) flow/cre_bank/config.mk \
+		constraints/cre_bank.sdc $(FLOW_SETTINGS)
+
+$(BANK_BUILD)/synth.done: $(BANK_BUILD)/synth.sum
+	$(call orfs,cre_bank,do-yosys-canonicalize do-yosys do-1_synth,$(BANK_RTL))
+	touch $@
+
+# Bank floorplan: die, register files, pins, scan flops, taps and grid
+$(BANK_BUILD)/floorplan.sum: $(BANK_BUILD)/synth.done FORCE
+	@python3 flow/stamp.py $@ $(BANK_RESULTS)/1_2_yosys.v $(FLOW_COMMON) flow/cre_bank/config.mk \
+		constraints/cre_bank.sdc flow/scripts/bank_floorplan.tcl flow/scripts/scan_replace.tcl \
+		flow/scripts/bank_pdn.tcl $(FLOW_SETTINGS)
+
+$(BANK_BUILD)/floorplan.done: $(BANK_BUILD)/floorplan.sum
+	$(call orfs,cre_bank,do-floorplan)
+	touch $@
+
+# Bank placement through detailed placement
+$(BANK_BUILD)/place.sum: $(BANK_BUILD)/floorplan.done FORCE
+	@python3 flow/stamp.py $@ $(BANK_BUILD)/floorplan.sum $(FLOW_COMMON) flow/cre_bank/config.mk \
+		flow/scripts/scan_stitch.tcl $(FLOW_SETTINGS)
+
+$(BANK_BUILD)/place.done: $(BANK_BUILD)/place.sum
+	$(call orfs,cre_bank,do-place)
+	touch $@
+
+# Bank clock tree, with repair against the budgets that follow it
+$(BANK_BUILD)/cts.sum: $(BANK_BUILD)/place.done FORCE
+	@python3 flow/stamp.py $@ $(BANK_BUILD)/place.sum $(FLOW_COMMON) flow/cre_bank/config.mk \
+		flow/scripts/post_cts.tcl $(FLOW_SETTINGS)
+
+$(BANK_BUILD)/cts.done: $(BANK_BUILD)/cts.sum
+	$(call orfs,cre_bank,do-cts)
+	touch $@
+
+# Bank views for the top, one session a corner
+$(BANK_BUILD)/views.sum: $(BANK_BUILD)/cts.done FORCE
+	@python3 flow/stamp.py $@ $(BANK_BUILD)/cts.sum $(FLOW_COMMON) constraints/cre_bank.sdc \
+		flow/scripts/write_views.tcl --var 'BANK_VIEW_STAGE=$(BANK_VIEW_STAGE)'
+
+$(BANK_BUILD)/views.done: $(BANK_BUILD)/views.sum
+	$(foreach corner,slow typical fast,$(call orfs,cre_bank,run RUN_SCRIPT=$(abspath flow/scripts/write_views.tcl) \
+		RUN_LOG_NAME_STEM=views_$(corner) VIEW_CORNER=$(corner) VIEW_STAGE=$(BANK_VIEW_STAGE) \
+		VIEW_DIR=$(abspath $(BANK_VIEWS))) &&) true
+	touch $@
+
+# Top synthesis, with the bank as a black box from its views
+$(TOP_BUILD)/synth.sum: $(BANK_BUILD)/views.done FORCE
+	@python3 flow/stamp.py $@ $(TOP_RTL) $(FLOW_COMMON) flow/cre_top/config.mk \
+		constraints/cre_top.sdc $(BANK_VIEWS)/cre_bank_slow.lib $(FLOW_SETTINGS)
+
+$(TOP_BUILD)/synth.done: $(TOP_BUILD)/synth.sum
+	$(call orfs,cre_top,do-yosys-canonicalize do-yosys do-1_synth,$(TOP_RTL))
+	touch $@
+
+# Top floorplan: the L, bank rows, pins, scan flops, taps and grid
+$(TOP_BUILD)/floorplan.sum: $(TOP_BUILD)/synth.done FORCE
+	@python3 flow/stamp.py $@ $(TOP_RESULTS)/1_2_yosys.v $(FLOW_COMMON) flow/cre_top/config.mk \
+		constraints/cre_top.sdc flow/scripts/top_floorplan.tcl flow/scripts/scan_replace.tcl \
+		flow/scripts/top_pdn.tcl flow/top_outline.py $(BANK_VIEWS)/cre_bank.lef $(BANK_VIEWS)/cre_bank_slow.lib \
+		$(BANK_VIEWS)/cre_bank_fast.lib $(FLOW_SETTINGS)
+
+$(TOP_BUILD)/floorplan.done: $(TOP_BUILD)/floorplan.sum
+	$(call orfs,cre_top,do-floorplan)
+	touch $@
+
+# Top placement through detailed placement
+$(TOP_BUILD)/place.sum: $(TOP_BUILD)/floorplan.done FORCE
+	@python3 flow/stamp.py $@ $(TOP_BUILD)/floorplan.sum $(FLOW_COMMON) flow/cre_top/config.mk \
+		flow/scripts/scan_stitch.tcl $(FLOW_SETTINGS)
+
+$(TOP_BUILD)/place.done: $(TOP_BUILD)/place.sum
+	$(call orfs,cre_top,do-place)
+	touch $@
+
+# Timing of a level's stage in one sign-off mode, at both corners
+REPORT_MODE ?= func
+REPORT_STAGE ?= 3_place
+bank-report: $(BANK_BUILD)/place.done
+	$(call orfs,cre_bank,run RUN_SCRIPT=$(abspath flow/scripts/report_timing.tcl) \
+		RUN_LOG_NAME_STEM=report_$(REPORT_STAGE)_$(REPORT_MODE) REPORT_STAGE=$(REPORT_STAGE) REPORT_MODE=$(REPORT_MODE))
+	grep -A2 "^== " $(BANK_BUILD)/logs/asap7/cre_bank/base/report_$(REPORT_STAGE)_$(REPORT_MODE).log
+
+top-report: $(TOP_BUILD)/place.done
+	$(call orfs,cre_top,run RUN_SCRIPT=$(abspath flow/scripts/report_timing.tcl) \
+		RUN_LOG_NAME_STEM=report_$(REPORT_STAGE)_$(REPORT_MODE) REPORT_STAGE=$(REPORT_STAGE) REPORT_MODE=$(REPORT_MODE))
+	grep -A2 "^== " $(TOP_BUILD)/logs/asap7/cre_top/base/report_$(REPORT_STAGE)_$(REPORT_MODE).log
+
+# Floorplan and scan targets on the placed levels
+flow-check: $(BANK_BUILD)/place.done $(TOP_BUILD)/place.done
+	openroad -no_init -python -exit flow/check_floorplan.py cre_bank $(BANK_RESULTS)/3_place.odb
+	openroad -no_init -python -exit flow/check_floorplan.py cre_top $(TOP_RESULTS)/3_place.odb
+
+flow-clean:
+	rm -rf $(FLOW_BUILD)/cre_bank $(FLOW_BUILD)/cre_top

@@ -1,0 +1,211 @@
+# Scan chains, stitched by location after global placement
+
+# Every chain runs scan_in[k] -> SI ... QN -> SI ... QN -> scan_out[k]. SDFH
+# has only QN, so each stage inverts. The bank has four chains, split west to
+# east and snaking up and down so that both ends lie near the north pins. In
+# the top, chain k (0 to 7) takes an eighth of the clk flops, those nearest
+# bank k, and then enters that bank's scan_in[0], whose own chains the RTL
+# already joins; chain 8 takes the pclk flops. No chain mixes clocks or ends
+# on a synchronizer's first stage.
+set block [ord::get_db_block]
+
+# Root port of a register's clock, through buffers, inverters and clock gates
+proc clock_root {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set next [$driver findITerm CLK]
+    if {$next eq "NULL"} {
+      set next [$driver findITerm A]
+    }
+    if {$next eq "NULL"} {
+      return ""
+    }
+    set net [$next getNet]
+  }
+  return ""
+}
+
+# A flop whose data comes straight from a register of another clock
+proc first_sync_stage {inst} {
+  set own [clock_root $inst]
+  set net [[$inst findITerm D] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [[$iterm getInst] findITerm CLK] ne "NULL"} {
+      return [expr {[clock_root [$iterm getInst]] ne $own}]
+    }
+  }
+  return 0
+}
+
+proc centre {inst} {
+  set dbu [[$inst getBlock] getDbUnitsPerMicron]
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+proc output_net {inst} {
+  set pin [$inst findITerm QN]
+  set net [$pin getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [$inst getBlock] "[$inst getName]_scan_out"]
+    $pin connect $net
+  }
+  return $net
+}
+
+proc port_net {name} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "scan_stitch: no port $name"
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "${name}_net"]
+    $bterm connect $net
+  }
+  return $net
+}
+
+# Drive an output port from a flop, removing the constant that held it
+proc drive_port {name net} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
+  set old [$bterm getNet]
+  if {$old ne "NULL"} {
+    $bterm disconnect
+    foreach iterm [$old getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] && [string match TIE* [[$inst getMaster] getName]] && [llength [$old getITerms]] == 1} {
+        odb::dbInst_destroy $inst
+      }
+    }
+    if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
+      odb::dbNet_destroy $old
+    }
+  }
+  $bterm connect $net
+}
+
+# Snake through flops in columns, up and down, starting and ending at the top
+proc snake {flops columns} {
+  set by_x [lsort -real -index 1 [lmap inst $flops {list $inst {*}[centre $inst]}]]
+  set per_column [expr {int(ceil(double([llength $by_x]) / $columns))}]
+  set order {}
+  for {set column 0} {$column < $columns} {incr column} {
+    set slice [lrange $by_x [expr {$column * $per_column}] [expr {($column + 1) * $per_column - 1}]]
+    set direction [expr {$column % 2 ? "-increasing" : "-decreasing"}]
+    foreach entry [lsort -real $direction -index 2 $slice] {
+      lappend order [lindex $entry 0]
+    }
+  }
+  return $order
+}
+
+# Link flops in order from a start net; returns the last flop's output net
+proc link {start order} {
+  set net $start
+  foreach inst $order {
+    set scan_in [$inst findITerm SI]
+    $scan_in disconnect
+    $scan_in connect $net
+    set net [output_net $inst]
+  }
+  return $net
+}
+
+# Move a synchronizer's first stage off the end of a chain
+proc safe_end {order} {
+  if {![llength $order]} {
+    return {}
+  }
+  for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
+    if {![first_sync_stage [lindex $order $index]]} {
+      set last [lindex $order $index]
+      return [concat [lreplace $order $index $index] [list $last]]
+    }
+  }
+  error "scan_stitch: every flop of a chain is a synchronizer's first stage"
+}
+
+set flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    lappend flops $inst
+  }
+}
+
+if {[$block findBTerm {scan_in[8]}] eq "NULL"} {
+  # Bank: four chains west to east, each snaking over four columns
+  set by_x [lsort -real -index 1 [lmap inst $flops {list $inst {*}[centre $inst]}]]
+  set per_chain [expr {int(ceil(double([llength $by_x]) / 4))}]
+  for {set chain 0} {$chain < 4} {incr chain} {
+    set members [lmap entry [lrange $by_x [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]] {lindex $entry 0}]
+    set order [safe_end [snake $members 4]]
+    drive_port "scan_out\[$chain\]" [link [port_net "scan_in\[$chain\]"] $order]
+    puts "scan_stitch: chain $chain, [llength $order] flops"
+  }
+} else {
+  # Top: each clk flop joins the nearest bank's chain that still has room,
+  # nearest pairs first, so that the eight chains stay within one flop of
+  # each other. The pclk flops form chain 8.
+  set banks {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^u_bank(\d)$} [$inst getName] -> index]} {
+      dict set banks $index [centre $inst]
+    }
+  }
+  set groups [dict create 0 {} 1 {} 2 {} 3 {} 4 {} 5 {} 6 {} 7 {} 8 {}]
+  set core_flops {}
+  foreach inst $flops {
+    set root [clock_root $inst]
+    if {$root eq "pclk"} {
+      dict lappend groups 8 $inst
+    } elseif {$root eq "clk"} {
+      lappend core_flops $inst
+    } else {
+      error "scan_stitch: [$inst getName] is clocked from '$root'"
+    }
+  }
+  set pairs {}
+  foreach inst $core_flops {
+    lassign [centre $inst] x y
+    dict for {index position} $banks {
+      lassign $position bank_x bank_y
+      lappend pairs [list [expr {abs($x - $bank_x) + abs($y - $bank_y)}] $index $inst]
+    }
+  }
+  set room [expr {int(ceil([llength $core_flops] / 8.0))}]
+  set taken {}
+  foreach pair [lsort -real -index 0 $pairs] {
+    lassign $pair distance index inst
+    if {[dict exists $taken $inst] || [llength [dict get $groups $index]] >= $room} continue
+    dict set taken $inst 1
+    dict lappend groups $index $inst
+  }
+  for {set chain 0} {$chain < 8} {incr chain} {
+    set order [safe_end [snake [dict get $groups $chain] 2]]
+    set entry [[$block findInst "u_bank$chain"] findITerm {scan_in[0]}]
+    $entry disconnect
+    $entry connect [link [port_net "scan_in\[$chain\]"] $order]
+    puts "scan_stitch: chain $chain, [llength $order] top flops, then u_bank$chain"
+  }
+  set order [safe_end [snake [dict get $groups 8] 2]]
+  drive_port {scan_out[8]} [link [port_net {scan_in[8]}] $order]
+  puts "scan_stitch: chain 8, [llength $order] pclk flops"
+}

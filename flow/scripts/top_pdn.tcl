@@ -1,0 +1,35 @@
+# cre_top power grid: M1 to M9 over the L, M7 down to the banks' M6 straps
+
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Mesh
+# Rails and M5/M6 straps feed the cells in the band, the channels and the
+# east region. M7 runs over everything and feeds the banks. M8 and M9 carry
+# the current from the bumps, which sit over the whole die, so their pitch is
+# set by the 3.5 W/mm2 over the bank rows. The notch's obstructions keep all
+# of it out of the sequencer.
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 4.8 -offset 1.2
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.76 -offset 1.44
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.48 -pitch 5.76 -offset 2.0
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 4.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 4.0
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+
+# The stock via arrays above M6 break the cut spacing of V6 and V8.
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# Banks
+# Their supply pins are the M6 straps, tapped wherever an M7 strap crosses.
+define_pdn_grid -name bank -voltage_domains CORE -macro -cells cre_bank -halo {1.08 1.08 1.08 1.08}
+add_pdn_connect -grid bank -layers {M6 M7} -cut_pitch 0.078
