@@ -5,7 +5,7 @@ SIGNOFF ?= signoff
 JOBS ?= 8
 LEVELS := cre_bank cre_top
 
-.PHONY: help vectors bench mutants coverage model early ci ci-flow signoff clean
+.PHONY: help vectors bench bench-bank bench-top mutants coverage model early early-bank early-top ci ci-function ci-flow clean
 
 help:
 	@echo "make bench      lock, design and bench checks at both levels"
@@ -19,8 +19,12 @@ vectors:
 	$(PYTHON) model/cre_model.py vectors tests/cases/reduce_vectors.hex
 
 # Function checks on the RTL, one output folder per level
-bench:
+bench: bench-bank bench-top
+
+bench-bank:
 	$(SIGNOFF) run signoff/cre_bank.toml -j $(JOBS) --only lock,design,bench --out build/signoff/cre_bank.bench
+
+bench-top:
 	$(SIGNOFF) run signoff/cre_top.toml -j $(JOBS) --only lock,design,bench --out build/signoff/cre_top.bench
 
 mutants:
@@ -34,6 +38,29 @@ model:
 	bash model/run_models.sh
 
 include flow/flow.mk
+
+# Constraints and taps before routing, on each level's placed database
+early: early-bank early-top
+
+early-bank: bank-place
+	$(SIGNOFF) run signoff/cre_bank.toml -j $(JOBS) --early $(BANK_RESULTS)/3_place.odb --out build/signoff/cre_bank.early
+
+early-top: top-place
+	$(SIGNOFF) run signoff/cre_top.toml -j $(JOBS) --early $(TOP_RESULTS)/3_place.odb --out build/signoff/cre_top.early
+
+# Floorplan and scan targets on both placed levels
+floorplan-check: flow-check
+
+# What CI runs: the function checks beside the flow through placement
+ci:
+	$(MAKE) -j 2 ci-function ci-flow
+
+ci-function:
+	$(MAKE) JOBS=6 bench
+	$(MAKE) JOBS=6 mutants
+
+ci-flow:
+	$(MAKE) JOBS=4 FLOW_CORES=8 early floorplan-check
 
 clean:
 	rm -rf build/signoff build/model build/flow

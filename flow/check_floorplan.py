@@ -352,6 +352,45 @@ def check_keepout(report, geometry, block, macros, halo_x, halo_y, name):
     report.check(name, inside == 0, f"{inside} cells inside the {halo_x:g} um keep-out of the {len(boxes)} macros")
 
 
+def check_macros(report, block, geometry):
+    die = geometry.box(block.getDieArea())
+    grid = block.getTech().getManufacturingGrid()
+    macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
+    outside, off_grid, loose, overlapping = [], [], [], []
+    boxes = []
+    for inst in macros:
+        box = geometry.box(inst.getBBox())
+        if box[0] < die[0] - 1e-6 or box[1] < die[1] - 1e-6 or box[2] > die[2] + 1e-6 or box[3] > die[3] + 1e-6:
+            outside.append(inst.getName())
+        x, y = inst.getLocation()
+        if grid > 0 and (x % grid or y % grid):
+            off_grid.append(inst.getName())
+        if inst.getPlacementStatus() not in ("FIRM", "LOCKED", "COVER"):
+            loose.append(inst.getName())
+        for other, other_box in boxes:
+            if overlaps(box, other_box):
+                overlapping.append(f"{other}/{inst.getName()}")
+        boxes.append((inst.getName(), box))
+    report.check("macros legal", bool(macros) and not (outside or off_grid or loose or overlapping),
+                 f"{len(macros)} macros; outside the die {outside}, off the grid {off_grid}, "
+                 f"not fixed {loose}, overlapping {overlapping}")
+
+
+def check_supplies(report, block):
+    unconnected = []
+    for inst in block.getInsts():
+        for iterm in inst.getITerms():
+            kind = iterm.getSigType()
+            if kind not in ("POWER", "GROUND"):
+                continue
+            net = iterm.getNet()
+            if net is None or net.getSigType() != kind:
+                unconnected.append(f"{inst.getName()}/{iterm.getMTerm().getName()}")
+    report.check("supply pins", not unconnected,
+                 f"{len(unconnected)} supply pins without a supply net of their kind"
+                 + (f" (first: {', '.join(unconnected[:3])})" if unconnected else ""))
+
+
 # cre_bank
 
 def source_of_pin(name):
@@ -558,6 +597,8 @@ def main():
             check_bank(report, block, geometry, settings, limits, load(path.parent / "1_synth.odb"))
         else:
             check_top(report, block, geometry, settings, limits)
+        check_macros(report, block, geometry)
+        check_supplies(report, block)
     except Exception as error:
         print(f"FAIL  cannot check {path}: {type(error).__name__}: {error}")
         sys.exit(2)

@@ -9,12 +9,19 @@ gds = "build/flow/cre_bank/results/asap7/cre_bank/base/6_final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/cre_bank.sdc"]
-vars = { MODE = "func" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/cre_bank.sdc"]
-vars = { MODE = "shift" }
+
+# Bank port budgets, one set for all eight placements (derived in the
+# constraints and the specification from the farthest bank)
+[[timing.port]]
+name = "*"
+input_ns = [0.025, 0.6]
+output_ns = [0.0, 0.6]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
 
 [[macro]]
 name = "fakeregfile_128x64"

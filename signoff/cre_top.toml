@@ -10,12 +10,18 @@ gds = "build/flow/cre_top/results/asap7/cre_top/base/6_final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/cre_top.sdc"]
-vars = { MODE = "func" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/cre_top.sdc"]
-vars = { MODE = "shift" }
+
+# Test and other ports that the specification gives no budget of their own
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
 
 [[macro]]
 name = "fakeregfile_128x64"
