@@ -694,11 +694,62 @@ in the RTL.
 Model checking
 ==============
 
-The source protocol (credits, window, presence, start and free) and the
-alignment pipeline that reads and writes the presence state are model-checked
-with rumur. The pipeline model is written cycle by cycle with the stalls and
-bypasses stated here. Both models check slot ownership, data, chunk order and
-deadlock, and ``make model`` runs them outside CI.
+The source protocol and the alignment pipeline are model-checked with rumur
+before and beside the RTL. ``make model`` builds and runs both models in under
+four minutes and fails on any counterexample, time-out or missing tool.
+
+The protocol model (``model/protocol.m``) has two sources, a window of two
+chunks and chunk indices modulo 4. A chunk is one message opened at beat 0 and
+closed at its end, and any message that a state does not expect is an error.
+It checks that no slot is written while a chunk holds it, that a started chunk
+is made of that chunk's data from every enabled source and of nothing left
+from an aborted buffer, that chunks leave in order, that credits never exceed
+the free positions of the window and none is lost after a drop, and that a
+well-behaved source can always make progress. It explores 753,424 states.
+
+The pipeline model (``model/pipeline.m``) follows R1, R2, R3, R4 and the SRAM
+write edge, the presence bits, start, ``ctl_go``, the control registers to the
+bank, the read steps, free and credits, cycle by cycle, on two banks of two
+slots with chunks of two beats. Source 0 is reduced to its presence bits and
+source 1 is modelled beat by beat. It is run twice, once with a source that
+sends bad frames, duplicates and chunks outside the window, and once with
+``MASK`` cleared at every point. It checks that no beat is read before it is
+written, that no slot is written before the last read of its previous chunk,
+that starts go in order with one bank reading per cycle, that no presence bit
+is set for a source whose mask bit has been cleared, and that credits balance.
+
+The models found these cases, each now settled here and in the RTL:
+
+- A duplicate sent right behind its original passes a check that looks only at
+  presence bits set one edge late. The presence bit is therefore set in the
+  same edge as the last beat enters R2, so the next beat 0 sees it.
+- A mask clear that lands as a chunk's last beat moves into R2 must not leave
+  a presence bit set for the disabled source, or ``IDLE`` never returns. The
+  presence row of a source is held at zero in every cycle in which its mask
+  bit is 0.
+- A start needs the window bound (next - base) mod 2^16 < 32, or a chunk could
+  start on the presence row of an older chunk. The free follows the last step
+  by a fixed delay, so at most two chunks are started and not freed, and the
+  alignment control asserts the bound.
+- A mask bit that is cleared and set again before ``src_active`` has fallen
+  would leave the source with its old credits and 32 new ones. The APB
+  handshake spaces two accesses by at least two ``pclk`` periods, so
+  ``src_active`` is always low for at least one cycle between them.
+- A source that flags last on beat k < 31 and then sends the rest of the chunk
+  is seen as two chunks, both dropped, and gets two credits back for one
+  spent. Credits follow the engine's framing. A mis-framed source can
+  therefore gain credits, which lead only to further drops.
+
+A source cannot tell from its port which chunk was dropped, since a returned
+credit looks like a freed one. A source learns of a drop through software
+reading ``STATUS``, and recovery is to resend the chunk or to disable and
+enable the source while the engine is idle.
+
+What the models leave out: more than two sources, longer windows and real
+beat timing in the protocol model; resets, ``WINDOW`` writes, the lanes, the
+OR tree, the FIFO (stop and go are a free choice in every cycle) and APB timing
+in the pipeline model, where a bad source and mask clears are also not
+combined, because together they ran past five minutes.
 
 
 Verification
@@ -711,5 +762,6 @@ which measures the throughput and gives the switching activity for power, and
 directed runs for the numerics, egress stalls, resets of each domain, the
 window and its wrap, the errors, the enable mask, the registers and the reset
 after scan. The bank is tested where it stands, in all eight placements. A
-four-state simulation checks that no control output is unknown after reset,
-and a scan shift simulation runs through every chain.
+four-state simulation in Icarus checks that no control output is unknown after
+reset. A scan shift simulation through every chain is planned for the stitched
+netlists and has not been written yet.
