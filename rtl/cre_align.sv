@@ -15,13 +15,14 @@ module cre_align
   input  logic                                     window_write,
   input  logic [CHUNK_WIDTH-1:0]                   window_base,
   output logic [CHUNK_WIDTH-1:0]                   base,
-  output logic [CHUNK_WIDTH-1:WINDOW_INDEX_WIDTH]  base_upper_next,
-  output logic [WINDOW-1:0]                        window_low,
   output logic [WINDOW_INDEX_WIDTH:0]              skew_current,
   output logic                                     credit_stall,
   output logic                                     idle,
 
   // source ports
+  output logic [NUM_SOURCES*CHUNK_UPPER_WIDTH-1:0] port_base_upper,
+  output logic [NUM_SOURCES*CHUNK_UPPER_WIDTH-1:0] port_base_upper_next,
+  output logic [NUM_SOURCES*WINDOW-1:0]            port_window_low,
   input  logic [NUM_SOURCES-1:0]                   chunk_begin,
   input  logic [NUM_SOURCES-1:0]                   chunk_finish,
   input  logic [NUM_SOURCES*WINDOW_INDEX_WIDTH-1:0] finish_index,
@@ -39,10 +40,10 @@ module cre_align
 );
 
   // Free delay
-  // The last step's ctl_go is registered at the top, again at the bank pin
-  // and in the read-address register; the SRAM read follows on the next
-  // edge, which is the edge on which the free takes effect.
-  localparam int FREE_DELAY = 3;
+  // The last step's ctl_go passes the top's CTL_STAGES registers, the bank
+  // pin register and the read-address register; the SRAM read follows on the
+  // next edge, which is the edge on which the free takes effect.
+  localparam int FREE_DELAY = CTL_STAGES + 2;
   localparam int COUNT_WIDTH = WINDOW_INDEX_WIDTH + 1;
   localparam logic [STEP_WIDTH-1:0] FINAL_STEP = STEP_WIDTH'(STEPS - 1);
   localparam logic [STEP_WIDTH-1:0] HOLD_MASK = STEP_WIDTH'(HOLD_STEPS - 1);
@@ -59,7 +60,10 @@ module cre_align
   // Window
   // window_low[i] is set when slot i holds a chunk with the upper bits of
   // base, that is when i >= base mod 32.
-  logic [WINDOW-1:0] window_low_write;
+  logic [WINDOW-1:0]      window_low;
+  logic [WINDOW-1:0]      window_low_write;
+  logic [WINDOW-1:0]      window_low_load;
+  logic [CHUNK_WIDTH-1:0] base_load;
 
   always_comb begin
     for (int i = 0; i < WINDOW; i++) begin
@@ -67,41 +71,79 @@ module cre_align
     end
   end
 
+  always_comb begin
+    if (window_write) begin
+      base_load = window_base;
+      window_low_load = window_low_write;
+    end else if (free && base_index == '1) begin
+      base_load = base + 1'b1;
+      window_low_load = '1;
+    end else if (free) begin
+      base_load = base + 1'b1;
+      window_low_load = window_low & ~free_clear;
+    end else begin
+      base_load = base;
+      window_low_load = window_low;
+    end
+  end
+
+  // keep holds these apart from the port copies below, which share their
+  // next state
+  (* keep *)
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       base <= '0;
       window_low <= '1;
-      next <= '0;
-    end else if (window_write) begin
-      base <= window_base;
-      window_low <= window_low_write;
-      next <= window_base;
     end else begin
-      if (free) begin
-        base <= base + 1'b1;
-      end
-      if (free && base_index == '1) begin
-        window_low <= '1;
-      end else if (free) begin
-        window_low <= window_low & ~free_clear;
-      end
-      if (issue_start) begin
-        next <= next + 1'b1;
-      end
+      base <= base_load;
+      window_low <= window_low_load;
     end
   end
 
-  // Upper bits of base + 32
-  // This register follows base one cycle late. That cycle is harmless: when
-  // base crosses a multiple of 32 every window_low bit is set, so the port
-  // checks compare against the upper bits of base alone, and a WINDOW write
-  // happens only with every source disabled.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      base_upper_next <= (CHUNK_WIDTH-WINDOW_INDEX_WIDTH)'(1);
-    end else begin
-      base_upper_next <= base[CHUNK_WIDTH-1:WINDOW_INDEX_WIDTH] + 1'b1;
+      next <= '0;
+    end else if (window_write) begin
+      next <= window_base;
+    end else if (issue_start) begin
+      next <= next + 1'b1;
     end
+  end
+
+  // Window copies, one per source port
+  // Each port checks beat 0 against its own copy, which is placed beside the
+  // port; one set at the centre cannot reach both source edges within the
+  // cycle. keep stops synthesis from merging the equal copies.
+  //
+  // The upper bits of base + 32 follow base one cycle late. That cycle is
+  // harmless: when base crosses a multiple of 32 every window_low bit is set,
+  // so the port checks compare against the upper bits of base alone, and a
+  // WINDOW write happens only with every source disabled.
+  logic [CHUNK_UPPER_WIDTH-1:0] base_upper_step;
+
+  assign base_upper_step = base[CHUNK_WIDTH-1:WINDOW_INDEX_WIDTH] + 1'b1;
+
+  for (genvar s = 0; s < NUM_SOURCES; s++) begin : g_window_copy
+    logic [CHUNK_UPPER_WIDTH-1:0] upper;
+    logic [CHUNK_UPPER_WIDTH-1:0] upper_next;
+    logic [WINDOW-1:0]            low;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        upper <= '0;
+        upper_next <= CHUNK_UPPER_WIDTH'(1);
+        low <= '1;
+      end else begin
+        upper <= base_load[CHUNK_WIDTH-1:WINDOW_INDEX_WIDTH];
+        upper_next <= base_upper_step;
+        low <= window_low_load;
+      end
+    end
+
+    assign port_base_upper[s*CHUNK_UPPER_WIDTH +: CHUNK_UPPER_WIDTH] = upper;
+    assign port_base_upper_next[s*CHUNK_UPPER_WIDTH +: CHUNK_UPPER_WIDTH] = upper_next;
+    assign port_window_low[s*WINDOW +: WINDOW] = low;
   end
 
   // Presence scoreboard and held counts

@@ -35,11 +35,12 @@ module cre_egress
 );
 
   // Depth
-  // A step reserves its entry on the edge that registers ctl_go; its beat
-  // leaves the bank BANK_LATENCY edges after the bank pin edge, then passes
-  // E1, E2 and the FIFO entry and is popped on the next edge. Full rate
-  // needs one entry for each of those edges.
-  localparam int ROUND_TRIP = 1 + BANK_LATENCY + 3 + 1;
+  // A step reserves its entry on the edge that registers ctl_go at the
+  // centre. Its go passes the top's CTL_STAGES registers, the beat leaves the
+  // bank BANK_LATENCY edges after the bank pin edge, passes E1, E2 and the
+  // FIFO entry and is popped on the next edge. Full rate needs one entry for
+  // each of those edges.
+  localparam int ROUND_TRIP = CTL_STAGES + BANK_LATENCY + 3 + 1;
   localparam int DEPTH = ROUND_TRIP;
   localparam int POINTER_WIDTH = $clog2(DEPTH);
   localparam int FILL_WIDTH = $clog2(DEPTH + 1);

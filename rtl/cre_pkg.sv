@@ -23,6 +23,7 @@ package cre_pkg;
   localparam int ADDR_WIDTH = SLOT_WIDTH + BEAT_INDEX_WIDTH;
   localparam int BANK_INDEX_WIDTH = 3;
   localparam int WINDOW_INDEX_WIDTH = 5;
+  localparam int CHUNK_UPPER_WIDTH = CHUNK_WIDTH - WINDOW_INDEX_WIDTH;
   localparam int STEP_WIDTH = (LANES == 4) ? 5 : 6;
 
   // Scan chains per bank
@@ -36,5 +37,9 @@ package cre_pkg;
   localparam int LANE_STAGES = 7;
   localparam int BANK_LATENCY = 3 + LANE_STAGES + 1;
   localparam int BANK_FIRST_BEAT = BANK_LATENCY + HOLD_STEPS - 1;
+
+  // Top registers from the read issue to the bank control pins: the issue
+  // register at the crossbar centre and one control register beside each bank
+  localparam int CTL_STAGES = 2;
 
 endpackage

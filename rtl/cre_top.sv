@@ -2,7 +2,7 @@
 // control, the crossbar, the egress and the registers around eight banks.
 // Both resets pass their own synchronizer; the core reset then runs through
 // a two-stage pipeline that reaches the top logic and every bank pin on the
-// same edge.
+// same edge, with the last stage copied beside each bank.
 module cre_top
   import cre_pkg::*;
 (
@@ -56,10 +56,24 @@ module cre_top
     .rst_n_out (core_reset_sync_n)
   );
 
+  // core_rst_n and the bank copies below share their input, so every one
+  // of them is marked keep to stop synthesis from merging them.
+  (* keep *)
   always_ff @(posedge clk) begin
     reset_stage_n <= core_reset_sync_n;
     core_rst_n <= reset_stage_n;
-    bank_rst_n <= {NUM_BANKS{reset_stage_n}};
+  end
+
+  // One reset register beside each bank
+  for (genvar b = 0; b < NUM_BANKS; b++) begin : g_bank_reset
+    logic bank_reset_n;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      bank_reset_n <= reset_stage_n;
+    end
+
+    assign bank_rst_n[b] = bank_reset_n;
   end
 
   // APB reset
@@ -145,8 +159,9 @@ module cre_top
   );
 
   // Source ports
-  logic [CHUNK_WIDTH-1:WINDOW_INDEX_WIDTH]  base_upper_next;
-  logic [WINDOW-1:0]                        window_low;
+  logic [NUM_SOURCES*CHUNK_UPPER_WIDTH-1:0] port_base_upper;
+  logic [NUM_SOURCES*CHUNK_UPPER_WIDTH-1:0] port_base_upper_next;
+  logic [NUM_SOURCES*WINDOW-1:0]            port_window_low;
   logic [NUM_SOURCES*WINDOW-1:0]            presence;
   logic [NUM_SOURCES*NUM_BANKS-1:0]         write_enable;
   logic [NUM_SOURCES*ADDR_WIDTH-1:0]        write_addr;
@@ -165,9 +180,9 @@ module cre_top
       .src_chunk       (src_chunk[s*CHUNK_WIDTH +: CHUNK_WIDTH]),
       .src_last        (src_last[s]),
       .enable          (mask[s]),
-      .base_upper      (base[CHUNK_WIDTH-1:WINDOW_INDEX_WIDTH]),
-      .base_upper_next (base_upper_next),
-      .window_low      (window_low),
+      .base_upper      (port_base_upper[s*CHUNK_UPPER_WIDTH +: CHUNK_UPPER_WIDTH]),
+      .base_upper_next (port_base_upper_next[s*CHUNK_UPPER_WIDTH +: CHUNK_UPPER_WIDTH]),
+      .window_low      (port_window_low[s*WINDOW +: WINDOW]),
       .presence        (presence[s*WINDOW +: WINDOW]),
       .write_enable    (write_enable[s*NUM_BANKS +: NUM_BANKS]),
       .write_addr      (write_addr[s*ADDR_WIDTH +: ADDR_WIDTH]),
@@ -191,29 +206,30 @@ module cre_top
   logic                          reserve;
 
   cre_align u_align (
-    .clk             (clk),
-    .rst_n           (core_rst_n),
-    .mask            (mask),
-    .window_write    (window_write),
-    .window_base     (window_base),
-    .base            (base),
-    .base_upper_next (base_upper_next),
-    .window_low      (window_low),
-    .skew_current    (skew_current),
-    .credit_stall    (credit_stall),
-    .idle            (align_idle),
-    .chunk_begin     (chunk_begin),
-    .chunk_finish    (chunk_finish),
-    .finish_index    (finish_index),
-    .chunk_drop      (chunk_drop),
-    .presence        (presence),
-    .src_credit      (src_credit),
-    .src_active      (src_active),
-    .go_allowed      (go_allowed),
-    .issue_go        (issue_go),
-    .issue_start     (issue_start),
-    .issue_index     (issue_index),
-    .reserve         (reserve)
+    .clk                  (clk),
+    .rst_n                (core_rst_n),
+    .mask                 (mask),
+    .window_write         (window_write),
+    .window_base          (window_base),
+    .base                 (base),
+    .skew_current         (skew_current),
+    .credit_stall         (credit_stall),
+    .idle                 (align_idle),
+    .port_base_upper      (port_base_upper),
+    .port_base_upper_next (port_base_upper_next),
+    .port_window_low      (port_window_low),
+    .chunk_begin          (chunk_begin),
+    .chunk_finish         (chunk_finish),
+    .finish_index         (finish_index),
+    .chunk_drop           (chunk_drop),
+    .presence             (presence),
+    .src_credit           (src_credit),
+    .src_active           (src_active),
+    .go_allowed           (go_allowed),
+    .issue_go             (issue_go),
+    .issue_start          (issue_start),
+    .issue_index          (issue_index),
+    .reserve              (reserve)
   );
 
   // Crossbar
@@ -221,9 +237,9 @@ module cre_top
   logic [NUM_SOURCES*ADDR_WIDTH-1:0] bank_wr_addr;
   logic [NUM_SOURCES*BEAT_WIDTH-1:0] bank_wr_data;
   logic [NUM_BANKS-1:0]              bank_ctl_start;
-  logic [SLOT_WIDTH-1:0]             bank_ctl_slot;
-  logic [NUM_SOURCES-1:0]            bank_ctl_mask;
-  logic                              bank_ctl_go;
+  logic [NUM_BANKS*SLOT_WIDTH-1:0]   bank_ctl_slot;
+  logic [NUM_BANKS*NUM_SOURCES-1:0]  bank_ctl_mask;
+  logic [NUM_BANKS-1:0]              bank_ctl_go;
   logic [NUM_BANKS-1:0]              bank_out_valid;
   logic [NUM_BANKS-1:0]              bank_out_last;
   logic [NUM_BANKS*BEAT_WIDTH-1:0]   bank_out_data;
@@ -289,9 +305,9 @@ module cre_top
     .wr_addr   (bank_wr_addr),
     .wr_data   (bank_wr_data),
     .ctl_start (bank_ctl_start[0]),
-    .ctl_slot  (bank_ctl_slot),
-    .ctl_mask  (bank_ctl_mask),
-    .ctl_go    (bank_ctl_go),
+    .ctl_slot  (bank_ctl_slot[0*SLOT_WIDTH +: SLOT_WIDTH]),
+    .ctl_mask  (bank_ctl_mask[0*NUM_SOURCES +: NUM_SOURCES]),
+    .ctl_go    (bank_ctl_go[0]),
     .ctl_busy  (bank_busy[0]),
     .out_valid (bank_out_valid[0]),
     .out_last  (bank_out_last[0]),
@@ -309,9 +325,9 @@ module cre_top
     .wr_addr   (bank_wr_addr),
     .wr_data   (bank_wr_data),
     .ctl_start (bank_ctl_start[1]),
-    .ctl_slot  (bank_ctl_slot),
-    .ctl_mask  (bank_ctl_mask),
-    .ctl_go    (bank_ctl_go),
+    .ctl_slot  (bank_ctl_slot[1*SLOT_WIDTH +: SLOT_WIDTH]),
+    .ctl_mask  (bank_ctl_mask[1*NUM_SOURCES +: NUM_SOURCES]),
+    .ctl_go    (bank_ctl_go[1]),
     .ctl_busy  (bank_busy[1]),
     .out_valid (bank_out_valid[1]),
     .out_last  (bank_out_last[1]),
@@ -329,9 +345,9 @@ module cre_top
     .wr_addr   (bank_wr_addr),
     .wr_data   (bank_wr_data),
     .ctl_start (bank_ctl_start[2]),
-    .ctl_slot  (bank_ctl_slot),
-    .ctl_mask  (bank_ctl_mask),
-    .ctl_go    (bank_ctl_go),
+    .ctl_slot  (bank_ctl_slot[2*SLOT_WIDTH +: SLOT_WIDTH]),
+    .ctl_mask  (bank_ctl_mask[2*NUM_SOURCES +: NUM_SOURCES]),
+    .ctl_go    (bank_ctl_go[2]),
     .ctl_busy  (bank_busy[2]),
     .out_valid (bank_out_valid[2]),
     .out_last  (bank_out_last[2]),
@@ -349,9 +365,9 @@ module cre_top
     .wr_addr   (bank_wr_addr),
     .wr_data   (bank_wr_data),
     .ctl_start (bank_ctl_start[3]),
-    .ctl_slot  (bank_ctl_slot),
-    .ctl_mask  (bank_ctl_mask),
-    .ctl_go    (bank_ctl_go),
+    .ctl_slot  (bank_ctl_slot[3*SLOT_WIDTH +: SLOT_WIDTH]),
+    .ctl_mask  (bank_ctl_mask[3*NUM_SOURCES +: NUM_SOURCES]),
+    .ctl_go    (bank_ctl_go[3]),
     .ctl_busy  (bank_busy[3]),
     .out_valid (bank_out_valid[3]),
     .out_last  (bank_out_last[3]),
@@ -369,9 +385,9 @@ module cre_top
     .wr_addr   (bank_wr_addr),
     .wr_data   (bank_wr_data),
     .ctl_start (bank_ctl_start[4]),
-    .ctl_slot  (bank_ctl_slot),
-    .ctl_mask  (bank_ctl_mask),
-    .ctl_go    (bank_ctl_go),
+    .ctl_slot  (bank_ctl_slot[4*SLOT_WIDTH +: SLOT_WIDTH]),
+    .ctl_mask  (bank_ctl_mask[4*NUM_SOURCES +: NUM_SOURCES]),
+    .ctl_go    (bank_ctl_go[4]),
     .ctl_busy  (bank_busy[4]),
     .out_valid (bank_out_valid[4]),
     .out_last  (bank_out_last[4]),
@@ -389,9 +405,9 @@ module cre_top
     .wr_addr   (bank_wr_addr),
     .wr_data   (bank_wr_data),
     .ctl_start (bank_ctl_start[5]),
-    .ctl_slot  (bank_ctl_slot),
-    .ctl_mask  (bank_ctl_mask),
-    .ctl_go    (bank_ctl_go),
+    .ctl_slot  (bank_ctl_slot[5*SLOT_WIDTH +: SLOT_WIDTH]),
+    .ctl_mask  (bank_ctl_mask[5*NUM_SOURCES +: NUM_SOURCES]),
+    .ctl_go    (bank_ctl_go[5]),
     .ctl_busy  (bank_busy[5]),
     .out_valid (bank_out_valid[5]),
     .out_last  (bank_out_last[5]),
@@ -409,9 +425,9 @@ module cre_top
     .wr_addr   (bank_wr_addr),
     .wr_data   (bank_wr_data),
     .ctl_start (bank_ctl_start[6]),
-    .ctl_slot  (bank_ctl_slot),
-    .ctl_mask  (bank_ctl_mask),
-    .ctl_go    (bank_ctl_go),
+    .ctl_slot  (bank_ctl_slot[6*SLOT_WIDTH +: SLOT_WIDTH]),
+    .ctl_mask  (bank_ctl_mask[6*NUM_SOURCES +: NUM_SOURCES]),
+    .ctl_go    (bank_ctl_go[6]),
     .ctl_busy  (bank_busy[6]),
     .out_valid (bank_out_valid[6]),
     .out_last  (bank_out_last[6]),
@@ -429,9 +445,9 @@ module cre_top
     .wr_addr   (bank_wr_addr),
     .wr_data   (bank_wr_data),
     .ctl_start (bank_ctl_start[7]),
-    .ctl_slot  (bank_ctl_slot),
-    .ctl_mask  (bank_ctl_mask),
-    .ctl_go    (bank_ctl_go),
+    .ctl_slot  (bank_ctl_slot[7*SLOT_WIDTH +: SLOT_WIDTH]),
+    .ctl_mask  (bank_ctl_mask[7*NUM_SOURCES +: NUM_SOURCES]),
+    .ctl_go    (bank_ctl_go[7]),
     .ctl_busy  (bank_busy[7]),
     .out_valid (bank_out_valid[7]),
     .out_last  (bank_out_last[7]),

@@ -1,8 +1,9 @@
 // Crossbar at the centre of the bank rows. R2 holds every source's write and
-// drives it to all eight banks with a per-bank enable; the ctl registers
-// drive the read control to every bank through one stage. On the way back,
-// E1 merges each bank row and E2 merges the rows, with each bank's data
-// qualified by its own out_valid.
+// drives it to all eight banks with a per-bank enable. The read control is
+// registered once at the centre and again beside each bank, so every bank
+// sees it after the same CTL_STAGES edges. On the way back, E1 merges each
+// bank row and E2 merges the rows, with each bank's data qualified by its
+// own out_valid.
 module cre_xbar
   import cre_pkg::*;
 (
@@ -27,9 +28,9 @@ module cre_xbar
 
   // bank control pins
   output logic [NUM_BANKS-1:0]                 bank_ctl_start,
-  output logic [SLOT_WIDTH-1:0]                bank_ctl_slot,
-  output logic [NUM_SOURCES-1:0]               bank_ctl_mask,
-  output logic                                 bank_ctl_go,
+  output logic [NUM_BANKS*SLOT_WIDTH-1:0]      bank_ctl_slot,
+  output logic [NUM_BANKS*NUM_SOURCES-1:0]     bank_ctl_mask,
+  output logic [NUM_BANKS-1:0]                 bank_ctl_go,
 
   // bank results
   input  logic [NUM_BANKS-1:0]                 bank_out_valid,
@@ -86,21 +87,56 @@ module cre_xbar
     end
   end
 
-  // Control registers, one stage to every bank
+  // Issue registers at the centre
+  logic [NUM_BANKS-1:0]   issued_start;
+  logic [SLOT_WIDTH-1:0]  issued_slot;
+  logic [NUM_SOURCES-1:0] issued_mask;
+  logic                   issued_go;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      bank_ctl_start <= '0;
-      bank_ctl_slot <= '0;
-      bank_ctl_mask <= '0;
-      bank_ctl_go <= 1'b0;
+      issued_start <= '0;
+      issued_slot <= '0;
+      issued_mask <= '0;
+      issued_go <= 1'b0;
     end else begin
       for (int b = 0; b < NUM_BANKS; b++) begin
-        bank_ctl_start[b] <= issue_start & (issue_index[BANK_INDEX_WIDTH-1:0] == BANK_INDEX_WIDTH'(b));
+        issued_start[b] <= issue_start & (issue_index[BANK_INDEX_WIDTH-1:0] == BANK_INDEX_WIDTH'(b));
       end
-      bank_ctl_slot <= issue_index[WINDOW_INDEX_WIDTH-1:BANK_INDEX_WIDTH];
-      bank_ctl_mask <= mask;
-      bank_ctl_go <= issue_go;
+      issued_slot <= issue_index[WINDOW_INDEX_WIDTH-1:BANK_INDEX_WIDTH];
+      issued_mask <= mask;
+      issued_go <= issue_go;
     end
+  end
+
+  // Control registers beside each bank
+  // The far banks are more than a cycle of wire from the centre, so each
+  // bank gets its own copy. keep stops synthesis from merging them.
+  for (genvar b = 0; b < NUM_BANKS; b++) begin : g_bank_ctl
+    logic                   start;
+    logic [SLOT_WIDTH-1:0]  slot;
+    logic [NUM_SOURCES-1:0] source_mask;
+    logic                   go;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        start <= 1'b0;
+        slot <= '0;
+        source_mask <= '0;
+        go <= 1'b0;
+      end else begin
+        start <= issued_start[b];
+        slot <= issued_slot;
+        source_mask <= issued_mask;
+        go <= issued_go;
+      end
+    end
+
+    assign bank_ctl_start[b] = start;
+    assign bank_ctl_slot[b*SLOT_WIDTH +: SLOT_WIDTH] = slot;
+    assign bank_ctl_mask[b*NUM_SOURCES +: NUM_SOURCES] = source_mask;
+    assign bank_ctl_go[b] = go;
   end
 
   // E1: one OR register per bank row
