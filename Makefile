@@ -5,7 +5,7 @@ SIGNOFF ?= signoff
 JOBS ?= 8
 LEVELS := cre_bank cre_top
 
-.PHONY: help vectors bench bench-bank bench-top mutants coverage model early early-bank early-top ci ci-function ci-flow clean
+.PHONY: help vectors bench bench-bank bench-top mutants coverage model early early-bank early-top floorplan-check four-state ci ci-function ci-flow clean
 
 help:
 	@echo "make bench      lock, design and bench checks at both levels"
@@ -59,8 +59,14 @@ ci-function:
 	$(MAKE) JOBS=6 bench
 	$(MAKE) JOBS=6 mutants
 
+# The top starts from the bank's views at its clock tree, so CI does not
+# route the bank.
 ci-flow:
-	$(MAKE) JOBS=4 FLOW_CORES=8 early floorplan-check
+	$(MAKE) JOBS=4 FLOW_CORES=8 BANK_VIEW_STAGE=4_cts early floorplan-check four-state
+
+# Own checks
+four-state:
+	$(PYTHON) checks/four_state.py
 
 clean:
 	rm -rf build/signoff build/model build/flow

@@ -1,0 +1,58 @@
+====
+Runs
+====
+
+One row per run of the physical flow that decided something. Timing is at the
+slow corner in ``func`` (setup) and at the fast corner (hold), with 5% OCV and
+30 ps of setup uncertainty. Before routing the parasitics are the placer's
+estimates. Area is standard-cell area without the SRAMs. Commits are those of
+the RTL and flow the run was made from.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 14 8 8 8 8 8 10 10
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Commit
+   * - P1
+     - cre_bank
+     - detailed placement
+     - +173.1
+     - 0
+     - -6.4 (before hold repair)
+     - not routed
+     - not routed
+     - 3,803
+     - 4849f1e
+   * - P1
+     - cre_bank
+     - clock tree and repair
+     - +95.4
+     - 0
+     - +10.0
+     - not routed
+     - not routed
+     - 3,959
+     - 4849f1e
+   * - P1
+     - cre_top
+     - detailed placement
+     - -22.2
+     - -94.6
+     - +0.3 (ideal clock)
+     - not routed
+     - not routed
+     - 3,458
+     - 4849f1e
+
+Records of these runs are in ``runs/records/``. Layout pictures are in
+``runs/pictures/`` (blue cells, dark blue flops, grey SRAMs, green banks,
+pink the sequencer's notch, red signal pins).
