@@ -371,7 +371,7 @@ specification gives each outcome as seen at the ports.
    * - A start for chunk c while the last beats of c are still between R2 and
        the SRAM
      - The start is allowed. After the presence edge a beat needs two more
-       edges to reach its SRAM, while the start needs at least four to read
+       edges to reach its SRAM, while the start needs at least five to read
        beat 0, and beat 31 is read 31 steps after beat 0.
    * - Chunk c+32 written into the slot of chunk c
      - Its beat 0 passes the window check only after c is freed, and the free

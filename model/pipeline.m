@@ -16,9 +16,10 @@ const
   LANES: 4;
   STEPS: BEATS * 4 / LANES;
   INDEX: 2 * WINDOW;
-  -- edges from the top's ctl register to the free, which puts the free on
-  -- the SRAM read edge of the chunk's last step
-  FREE_DELAY: 3;
+  -- edges from the top's issue register to the free: the control copy
+  -- beside the bank, the bank's pin register, the read address and the SRAM
+  -- read edge of the chunk's last step
+  FREE_DELAY: 4;
   -- run_models.sh checks both settings, one at a time, since both together
   -- take longer than the time limit
   ERRANT_SOURCE: true;
@@ -118,6 +119,7 @@ var
   running: boolean;
   issued: step_t;
   top_control: control_t;
+  copy_control: control_t;
   free_line: array [delay_t] of boolean;
 
   -- banks
@@ -181,6 +183,7 @@ begin
     & !running
     & (forall d: delay_t do !free_line[d] endforall)
     & !top_control.start
+    & !copy_control.start
     & !pin_control.start
     & (forall b: bank_t do !bank[b].busy & !read_address[b].valid endforall)
     & (forall s: source_t do
@@ -434,7 +437,8 @@ begin
       endif;
     endif;
   endfor;
-  pin_control := top_control;
+  pin_control := copy_control;
+  copy_control := top_control;
 
   -- bank write registers: R3 to R4, R2 to R3 (write issued to the bank)
   for s: source_t do
@@ -675,6 +679,7 @@ begin
       shift(reading[i]);
     endfor;
     shift(top_control.chunk);
+    shift(copy_control.chunk);
     shift(pin_control.chunk);
     for b: bank_t do
       shift(bank[b].chunk);
@@ -720,6 +725,7 @@ begin
   running := false;
   undefine issued;
   empty_control(top_control);
+  empty_control(copy_control);
   empty_control(pin_control);
   for d: delay_t do
     free_line[d] := false;
