@@ -295,7 +295,9 @@ saturate at 0xFFFFFFFF.
      - RO
      - 0x0
      - cycles in which at least one enabled source held no credit, counted as
-       credits sent minus chunks begun
+       credits sent minus chunks begun. A chunk that a source begins while it
+       holds no credit is not counted against it, so the count never falls
+       below zero.
    * - 0x018
      - ``EGRESS_STALL``
      - RO
@@ -332,8 +334,10 @@ Resets
        reset pipeline. A chunk partly sent on the egress is cut off without
        ``egr_last``. Beats sent during the reset are ignored. An APB access
        pending at the reset, or made while the core is in reset, ends with
-       ``apb_pslverr`` and has no effect, and is not repeated afterwards. All
-       registers return to their reset values.
+       ``apb_pslverr`` and has no effect, and is not repeated afterwards. An
+       access not answered by the second ``pclk`` rising edge after ``rst_n``
+       falls ends with ``apb_pslverr``. All registers return to their reset
+       values.
    * - ``presetn`` alone
      - The APB side returns to idle. An access in progress is abandoned, and a
        write in progress is performed entirely or not at all. Sources,

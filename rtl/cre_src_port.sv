@@ -16,6 +16,7 @@ module cre_src_port
   input  logic                                        src_last,
 
   // window and scoreboard
+  input  logic                                        active,
   input  logic                                        enable,
   input  logic [CHUNK_WIDTH-1:WINDOW_INDEX_WIDTH]     base_upper,
   input  logic [CHUNK_WIDTH-1:WINDOW_INDEX_WIDTH]     base_upper_next,
@@ -41,7 +42,11 @@ module cre_src_port
   localparam logic [BEAT_INDEX_WIDTH-1:0] FINAL_BEAT = BEAT_INDEX_WIDTH'(BEATS - 1);
 
   // R1 port register
+  // port_active is src_active as the source saw it in the cycle of the beat,
+  // so a beat presented before src_active rises is ignored even though the
+  // mask is already set.
   logic                   port_valid;
+  logic                   port_active;
   logic [BEAT_WIDTH-1:0]  port_data;
   logic [CHUNK_WIDTH-1:0] port_chunk;
   logic                   port_last;
@@ -49,8 +54,10 @@ module cre_src_port
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       port_valid <= 1'b0;
+      port_active <= 1'b0;
     end else begin
       port_valid <= src_valid;
+      port_active <= active;
     end
   end
 
@@ -69,7 +76,7 @@ module cre_src_port
   logic                          chunk_end;
   logic                          good_end;
 
-  assign beat_valid = port_valid & enable;
+  assign beat_valid = port_valid & port_active & enable;
   assign first_beat = (beat == '0);
   assign chunk_end = port_last | (beat == FINAL_BEAT);
   assign good_end = port_last & (beat == FINAL_BEAT);

@@ -179,6 +179,7 @@ module cre_top
       .src_data        (src_data[s*BEAT_WIDTH +: BEAT_WIDTH]),
       .src_chunk       (src_chunk[s*CHUNK_WIDTH +: CHUNK_WIDTH]),
       .src_last        (src_last[s]),
+      .active          (src_active[s]),
       .enable          (mask[s]),
       .base_upper      (port_base_upper[s*CHUNK_UPPER_WIDTH +: CHUNK_UPPER_WIDTH]),
       .base_upper_next (port_base_upper_next[s*CHUNK_UPPER_WIDTH +: CHUNK_UPPER_WIDTH]),

@@ -13,6 +13,7 @@ module cre_top_tb;
   localparam int BEATS = 32;
   localparam int WINDOW = 32;
   localparam int ELEMENTS = 4;
+  localparam int NUM_BANKS = 8;
   localparam string VECTOR_FILE = "tests/cases/reduce_vectors.hex";
 
   localparam logic [11:0] ADDR_CTRL = 12'h000;
@@ -24,6 +25,9 @@ module cre_top_tb;
   localparam logic [11:0] ADDR_EGRESS_STALL = 12'h018;
 
   localparam int APB_TIMEOUT_PCLK = 400;
+
+  // STALL against the cycles seen at the ports, for one stretch without credit
+  localparam int STALL_SLACK = 4;
 
   // Clocks
   real clk_period = 1.0;
@@ -289,6 +293,7 @@ module cre_top_tb;
     int length;
     int tag;
     bit either;
+    bit forced;
   } send_t;
 
   send_t plan[SOURCES][$];
@@ -306,6 +311,8 @@ module cre_top_tb;
   int current_tag[SOURCES];
   longint sends_done[SOURCES];
   longint idle_credit_cycles = 0;
+  longint credit_cycle[SOURCES];
+  longint credit_idle_count[SOURCES];
 
   logic [7:0] frame_must = '0;
   logic [7:0] window_must = '0;
@@ -356,16 +363,20 @@ module cre_top_tb;
     send.length = BEATS;
     send.tag = tag;
     send.either = 0;
+    send.forced = 0;
     plan[s].push_back(send);
   endfunction
 
-  function automatic void plan_bad(int s, int position, send_kind_t kind, int length = BEATS, bit either = 0);
+  // A forced send goes out even when the source holds no credit
+  function automatic void plan_bad(int s, int position, send_kind_t kind, int length = BEATS, bit either = 0,
+                                   bit forced = 0);
     send_t send;
     send.position = position;
     send.kind = kind;
     send.length = length;
     send.tag = 0;
     send.either = either;
+    send.forced = forced;
     plan[s].push_back(send);
   endfunction
 
@@ -397,6 +408,7 @@ module cre_top_tb;
     send.length = BEATS;
     send.tag = 0;
     send.either = 0;
+    send.forced = 0;
     return 1;
   endfunction
 
@@ -444,6 +456,8 @@ module cre_top_tb;
         if (checking) fail($sformatf("src_credit[%0d] high while src_active is low", s));
       end else begin
         credits[s]++;
+        credit_cycle[s] = cycle;
+        credit_idle_count[s] = idle_credit_cycles;
         if (checking && credits[s] > WINDOW) fail($sformatf("source %0d holds %0d credits", s, credits[s]));
       end
     end
@@ -454,7 +468,8 @@ module cre_top_tb;
     end
 
     if (!sending[s]) begin
-      if (paused[s] || credits[s] == 0) return;
+      if (paused[s]) return;
+      if (credits[s] <= 0 && !(plan[s].size() != 0 && plan[s][0].forced)) return;
       if (gap_percent[s] != 0 && $urandom_range(99) < gap_percent[s]) return;
       if (!next_send(s, send)) return;
       current[s] = send;
@@ -629,7 +644,7 @@ module cre_top_tb;
     end
     if (checking && rst_n && (mask_now & src_active) != 0) begin
       for (int s = 0; s < SOURCES; s++)
-        if (mask_now[s] && src_active[s] && credits[s] == 0 && !src_credit[s]) begin
+        if (mask_now[s] && src_active[s] && credits[s] <= 0 && !src_credit[s]) begin
           idle_credit_cycles++;
           break;
         end
@@ -639,16 +654,46 @@ module cre_top_tb;
     step_ready();
   end
 
+  // Sources in inactive_poke present a one-beat chunk in every cycle in which their src_active is low
+  logic [7:0] inactive_poke = '0;
+  logic [15:0] inactive_position = '0;
+
   always @(negedge clk) begin
-    src_valid <= next_valid;
-    src_data <= next_data;
-    src_chunk <= next_chunk;
-    src_last <= next_last;
+    logic [7:0] valid;
+    logic [511:0] data;
+    logic [127:0] chunk;
+    logic [7:0] last;
+    valid = next_valid;
+    data = next_data;
+    chunk = next_chunk;
+    last = next_last;
+    if (inactive_poke != 0) begin
+      for (int s = 0; s < SOURCES; s++) begin
+        if (inactive_poke[s] && !src_active[s]) begin
+          valid[s] = 1'b1;
+          data[s*64 +: 64] = {$urandom, $urandom};
+          chunk[s*16 +: 16] = inactive_position;
+          last[s] = 1'b1;
+        end
+      end
+    end
+    src_valid <= valid;
+    src_data <= data;
+    src_chunk <= chunk;
+    src_last <= last;
     egr_ready <= next_ready;
   end
 
   // APB master
   realtime apb_done_time = 0;
+  longint pclk_edges = 0;
+  realtime pclk_rise_time = 0;
+  longint apb_ready_edge = 0;
+
+  always @(posedge pclk) begin
+    pclk_edges++;
+    pclk_rise_time = $realtime;
+  end
 
   function automatic void apb_idle();
     apb_psel = 1'b0;
@@ -656,21 +701,47 @@ module cre_top_tb;
     apb_pwrite = 1'b0;
   endfunction
 
-  // pready and the response are sampled mid-cycle, where they are stable
+  // One process drives every access, so that each call site of apb_access stays small
+  bit apb_write_request = 0;
+  logic [11:0] apb_address_request = '0;
+  logic [31:0] apb_wdata_request = '0;
+  bit apb_immediate_request = 0;
+  logic [31:0] apb_rdata_answer = '0;
+  bit apb_error_answer = 0;
+  bit apb_completed_answer = 0;
+  bit apb_busy = 0;
+  event apb_start;
+  event apb_done;
+
   task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
                             output logic [31:0] rdata, output bit error, output bit completed,
                             input bit immediate = 1'b0);
+    while (apb_busy) @(apb_done);
+    apb_busy = 1;
+    apb_write_request = write;
+    apb_address_request = address;
+    apb_wdata_request = wdata;
+    apb_immediate_request = immediate;
+    -> apb_start;
+    @(apb_done);
+    rdata = apb_rdata_answer;
+    error = apb_error_answer;
+    completed = apb_completed_answer;
+  endtask
+
+  // pready and the response are sampled mid-cycle, where they are stable
+  task automatic apb_serve();
     int waited = 0;
-    rdata = '0;
-    error = 1'b0;
-    completed = 1'b0;
-    if (!immediate) @(negedge pclk or negedge presetn);
+    apb_rdata_answer = '0;
+    apb_error_answer = 1'b0;
+    apb_completed_answer = 1'b0;
+    if (!apb_immediate_request) @(negedge pclk or negedge presetn);
     if (!presetn) return;
     apb_psel = 1'b1;
     apb_penable = 1'b0;
-    apb_pwrite = write;
-    apb_paddr = address;
-    apb_pwdata = wdata;
+    apb_pwrite = apb_write_request;
+    apb_paddr = apb_address_request;
+    apb_pwdata = apb_wdata_request;
     @(posedge pclk or negedge presetn);
     if (!presetn) begin
       apb_idle();
@@ -690,23 +761,33 @@ module cre_top_tb;
       end
       waited++;
       if (waited > APB_TIMEOUT_PCLK) begin
-        fail($sformatf("APB access to %h got no pready in %0d pclk cycles", address, APB_TIMEOUT_PCLK));
+        fail($sformatf("APB access to %h got no pready in %0d pclk cycles", apb_address_request, APB_TIMEOUT_PCLK));
         apb_idle();
         return;
       end
     end
-    rdata = apb_prdata;
-    error = apb_pslverr;
+    apb_rdata_answer = apb_prdata;
+    apb_error_answer = apb_pslverr;
+    apb_ready_edge = pclk_edges;
     @(posedge pclk or negedge presetn);
     if (!presetn) begin
       apb_idle();
       return;
     end
-    completed = 1'b1;
+    apb_completed_answer = 1'b1;
     apb_done_time = $realtime;
     @(negedge pclk or negedge presetn);
     apb_idle();
   endtask
+
+  initial begin
+    forever begin
+      @(apb_start);
+      apb_serve();
+      apb_busy = 0;
+      -> apb_done;
+    end
+  end
 
   task automatic apb_write(logic [11:0] address, logic [31:0] data, bit expect_error = 0);
     logic [31:0] rdata;
@@ -899,12 +980,31 @@ module cre_top_tb;
     if (egr_valid !== 1'b0) fail("egr_valid high at the end of a core reset");
   endtask
 
+  // pclk edges seen when rst_n last fell, and whether it fell too close to an edge to tell which side
+  longint reset_pclk_edges = 0;
+  bit reset_on_edge = 0;
+
+  function automatic void note_reset_phase();
+    realtime since = $realtime - pclk_rise_time;
+    reset_pclk_edges = pclk_edges;
+    reset_on_edge = since < 0.01 || since > pclk_period - 0.01;
+  endfunction
+
+  // The flag that rst_n sets passes two pclk edges, and the third ends the access, so an access answered on
+  // the third edge after rst_n falls or later carries pslverr
+  function automatic void check_reset_answer(bit error, string what);
+    if (!reset_on_edge && !error && apb_ready_edge - reset_pclk_edges >= 3)
+      fail($sformatf("%s answered without pslverr on pclk edge %0d after rst_n fell", what,
+                     apb_ready_edge - reset_pclk_edges));
+  endfunction
+
   // Asserts the chosen resets, each for its own length; returns when the last one is released
   task automatic pulse_resets(bit core, bit apb, real core_ns, real apb_ns, real core_delay = 0, real apb_delay = 0);
     fork
       if (core) begin
         #(core_delay);
         rst_n = 1'b0;
+        note_reset_phase();
         core_reset_count++;
         note_core_reset();
         #(core_ns);
@@ -1001,6 +1101,10 @@ module cre_top_tb;
     int members[$];
     int base = 0;
     int chunks;
+    int stride;
+    int total;
+    int rotation;
+    int slot;
     int tag;
     logic [63:0] data;
     bit known;
@@ -1011,6 +1115,8 @@ module cre_top_tb;
       if (!known) masks.push_back(vectors[i].mask);
     end
 
+    // Each vector goes through every lane and every bank. A pass holds all vectors of one mask in an odd
+    // number of chunks, so eight passes with the same lane rotation start in eight different banks.
     foreach (masks[m]) begin
       members.delete();
       foreach (vectors[i]) if (vectors[i].mask == masks[m]) members.push_back(i);
@@ -1018,22 +1124,28 @@ module cre_top_tb;
       if (m != 0) wait_idle();
       write_mask(masks[m]);
       chunks = (members.size() + BEATS * ELEMENTS - 1) / (BEATS * ELEMENTS);
-      for (int c = 0; c < chunks; c++) begin
+      stride = chunks | 1;
+      total = ELEMENTS * NUM_BANKS * stride;
+      // chunk k of the group is chunk k mod stride of its pass, with lane rotation k / (8 * stride)
+      for (int k = 0; k < total; k++) begin
+        rotation = k / (NUM_BANKS * stride);
         for (int s = 0; s < SOURCES; s++) begin
           if (!masks[m][s]) continue;
           tag = new_tag();
           for (int b = 0; b < BEATS; b++) begin
-            for (int e = 0; e < ELEMENTS; e++)
-              data[e*16 +: 16] = vectors[members[(c * BEATS * ELEMENTS + b * ELEMENTS + e) % members.size()]].inputs[s*16 +: 16];
+            for (int e = 0; e < ELEMENTS; e++) begin
+              slot = (k % stride) * BEATS * ELEMENTS + b * ELEMENTS + ((e - rotation) & (ELEMENTS - 1));
+              data[e*16 +: 16] = vectors[members[slot % members.size()]].inputs[s*16 +: 16];
+            end
             custom_beats[longint'(tag) * BEATS + b] = data;
           end
-          plan_good(s, base + c, tag);
+          plan_good(s, base + k, tag);
         end
       end
       for (int s = 0; s < SOURCES; s++) gap_percent[s] = (s * 7 + m) % 3 == 0 ? 20 : 0;
-      wait_egress(egress_chunks + chunks);
-      base += chunks;
-      $display("vectors with mask %h: %0d in %0d chunks", masks[m], members.size(), chunks);
+      wait_egress(egress_chunks + total, 200000);
+      base += total;
+      $display("vectors with mask %h: %0d in %0d chunks, each in all lanes and banks", masks[m], members.size(), total);
     end
     quiesce(base);
   endtask
@@ -1081,6 +1193,26 @@ module cre_top_tb;
     quiesce(198);
     ready_percent = 100;
     set_gaps(0);
+
+    // the last beat held in the egress output register, with everything else drained
+    stall.position = 199;
+    stall.beat = BEATS - 1;
+    stall.length = 900;
+    stall_script.push_back(stall);
+    start_streams(8'hFF, 198, 2);
+    for (int i = 0; i < 4000 && !(egress_position == 199 && egress_beat == BEATS - 1 && egr_valid === 1'b1); i++)
+      @(posedge clk);
+    wait_clk(40);
+    write_mask(8'h00);
+    wait_clk(40);
+    apb_expect(ADDR_STATUS, 32'h0, 32'h1);
+    write_window(300, 1);
+    write_mask(8'h01, 1);
+    apb_expect(ADDR_WINDOW, 32'd200);
+    if (egr_valid !== 1'b1 || stall_left == 0) fail("egress stall on the last beat ended before the checks");
+    wait_egress(200);
+    wait_idle();
+    quiesce(200);
 
     apb_read(ADDR_EGRESS_STALL, data);
     if (data != egress_stall_cycles)
@@ -1212,6 +1344,7 @@ module cre_top_tb;
     bit read_variant;
     realtime reset_time;
     logic [31:0] interrupted_data;
+    real leads[2] = '{0.4, 1.6};
 
     // length of one transfer in clk cycles
     @(negedge pclk);
@@ -1268,8 +1401,8 @@ module cre_top_tb;
           // core reset, a pending access ends in pslverr and nothing repeats after reset
           if (variant == 0 && !interrupted_done)
             fail($sformatf("access interrupted by core reset at offset %0d did not complete", offset));
-          else if (variant == 0 && !interrupted_error && apb_done_time > reset_time + 6 * pclk_period)
-            fail($sformatf("access pending over a core reset at offset %0d ended without pslverr", offset));
+          else if (variant == 0 && apb_done_time > reset_time)
+            check_reset_answer(interrupted_error, $sformatf("access pending over a core reset at offset %0d", offset));
           apb_access(0, ADDR_CTRL, 0, data, error, completed, 1);
           if (!completed) fail($sformatf("access after core reset at offset %0d did not complete", offset));
           else if (!error && data !== 0) fail($sformatf("CTRL %h right after core reset at offset %0d", data, offset));
@@ -1279,6 +1412,29 @@ module cre_top_tb;
           apb_expect(ADDR_CTRL, 0);
           window_value = 0;
         end
+      end
+    end
+
+    // rst_n falling just ahead of a pclk edge, in each pclk cycle of a read
+    foreach (leads[i]) begin
+      for (int edge_offset = 0; edge_offset < 10; edge_offset++) begin
+        fork
+          apb_access(0, ADDR_STATUS, 0, interrupted_data, interrupted_error, interrupted_done);
+          begin
+            wait (apb_psel === 1'b1);
+            repeat (edge_offset + 1) @(posedge pclk);
+            #(pclk_period - leads[i]);
+            reset_time = $realtime;
+            pulse_resets(1, 0, core_reset_ns(), 0);
+          end
+        join
+        if (!interrupted_done)
+          fail($sformatf("read with rst_n falling %0.1f ns ahead of pclk edge %0d did not complete", leads[i], edge_offset));
+        else if (apb_done_time > reset_time)
+          check_reset_answer(interrupted_error, $sformatf("read with rst_n falling %0.1f ns ahead of pclk edge %0d",
+                                                          leads[i], edge_offset));
+        read_after_reset(ADDR_CTRL, data);
+        if (data !== 0) fail($sformatf("CTRL %h after core reset", data));
       end
     end
 
@@ -1566,6 +1722,12 @@ module cre_top_tb;
     longint counted;
     longint clear_cycles;
     logic [11:0] unmapped[5] = '{12'h01C, 12'h020, 12'h100, 12'h800, 12'hFFC};
+    logic [11:0] registers[7] = '{ADDR_CTRL, ADDR_WINDOW, ADDR_STATUS, ADDR_CLEAR, ADDR_SKEW, ADDR_STALL,
+                                  ADDR_EGRESS_STALL};
+    logic [31:0] alias_values[7] = '{32'hFF, 32'h1234, 32'hFFFF_FFFF, 32'h1, 32'hFFFF_FFFF, 32'hFFFF_FFFF,
+                                     32'hFFFF_FFFF};
+    logic [11:0] alias_address;
+    bit known;
 
     // reset values, unmapped addresses, read-only registers
     check_reset_values();
@@ -1576,6 +1738,22 @@ module cre_top_tb;
     end
     apb_expect(ADDR_CTRL, 0);
     apb_expect(ADDR_WINDOW, 0);
+
+    // every register address with one of bits 11:2 inverted, unless that names another register
+    foreach (registers[r]) begin
+      for (int bit_index = 2; bit_index < 12; bit_index++) begin
+        alias_address = registers[r] ^ (12'h1 << bit_index);
+        known = 0;
+        foreach (registers[q]) if (registers[q] == alias_address) known = 1;
+        if (known) continue;
+        apb_read(alias_address, data, 1);
+        if (data !== 0) fail($sformatf("unmapped %h reads %h", alias_address, data));
+        apb_write(alias_address, alias_values[r], 1);
+      end
+    end
+    apb_expect(ADDR_CTRL, 0);
+    apb_expect(ADDR_WINDOW, 0);
+    apb_expect(ADDR_STATUS, 32'h1);
     apb_write(ADDR_SKEW, 32'h1234_5678, 1);
     apb_write(ADDR_STALL, 32'h1234_5678, 1);
     apb_write(ADDR_EGRESS_STALL, 32'h1234_5678, 1);
@@ -1664,6 +1842,71 @@ module cre_top_tb;
     apb_expect(ADDR_CTRL, 32'hFF);
     write_mask(8'h00);
     apb_expect(ADDR_CTRL, 0);
+    starve_each_source();
+  endtask
+
+  // Each source in turn holds no credit while the others hold all of theirs. It then begins a chunk outside
+  // the window with no credit, which is not counted against it, so the credit that the drop returns ends the
+  // stall although the source itself has spent it.
+  task automatic starve_each_source();
+    logic [31:0] stall_start;
+    logic [31:0] starved;
+    logic [31:0] later;
+    longint idle_start;
+    longint expected;
+    longint mark;
+    int base;
+    for (int s = 0; s < SOURCES; s++) begin
+      wait_idle();
+      write_mask(8'hFF);
+      wait_credits();
+      base = egress_position;
+      for (int t = 0; t < SOURCES; t++) paused[t] = t != s;
+      apb_read(ADDR_STALL, stall_start);
+      idle_start = idle_credit_cycles;
+      start_stream(s, base, WINDOW);
+      wait_sources();
+      wait_clk(200);
+
+      mark = cycle;
+      plan_bad(s, base + WINDOW + 8, SEND_OUTSIDE, BEATS, 0, 1);
+      for (int i = 0; i < 400 && credit_cycle[s] <= mark; i++) @(posedge clk);
+      if (credit_cycle[s] <= mark) fail($sformatf("source %0d got no credit back for its dropped chunk", s));
+      expected = credit_idle_count[s] - idle_start;
+      wait_clk(20);
+      apb_read(ADDR_STALL, starved);
+      wait_clk(200);
+      apb_read(ADDR_STALL, later);
+      $display("source %0d without credit: STALL rose by %0d, bench saw %0d cycles", s, starved - stall_start, expected);
+      if (starved - stall_start + STALL_SLACK < expected || starved - stall_start > expected + STALL_SLACK)
+        fail($sformatf("STALL rose by %0d while source %0d alone held no credit for %0d cycles",
+                       starved - stall_start, s, expected));
+      if (later != starved)
+        fail($sformatf("STALL moved from %0d to %0d while every source held a credit", starved, later));
+
+      write_mask(8'h00);
+      release_sources();
+      check_errors();
+    end
+  endtask
+
+  // Beats presented in every cycle in which src_active is low, through the mask write that raises it
+  task automatic test_activation();
+    logic [7:0] masks[4] = '{8'hFF, 8'h01, 8'h80, 8'h5A};
+    foreach (masks[m]) begin
+      wait_idle();
+      inactive_position = egress_position[15:0] + 16'd100;
+      inactive_poke = '1;
+      wait_clk(20);
+      write_mask(masks[m]);
+      wait_clk(10);
+      inactive_poke = '0;
+      wait_credits();
+      check_errors();
+      start_streams(masks[m], egress_position, 8);
+      quiesce(egress_chunks + 8);
+      write_mask(8'h00);
+    end
   endtask
 
   // Mixed random traffic with masks, gaps, stalls and dropped chunks
@@ -1761,6 +2004,7 @@ module cre_top_tb;
       "scan_resets": test_scan_resets();
       "regs": test_regs();
       "random": test_random();
+      "activation": test_activation();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
