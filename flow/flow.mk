@@ -7,7 +7,11 @@
 FLOW_BUILD ?= build/flow
 FLOW_CORES ?= 8
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv rtl/*.svh))
-BANK_RTL ?= $(RTL_FILES)
+
+# The bank is built from its own file list only, so that edits to the top's
+# units leave the bank's stages alone.
+BANK_DESIGN := designs/cre_bank.json
+BANK_RTL ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(BANK_DESIGN))
 
 # The top takes the bank from its views, not its RTL: the front end would
 # otherwise still elaborate the bank and clash with the views' black box.
@@ -23,10 +27,11 @@ BANK_RESULTS := $(BANK_BUILD)/results/asap7/cre_bank/base
 TOP_RESULTS := $(TOP_BUILD)/results/asap7/cre_top/base
 BANK_VIEWS := $(BANK_BUILD)/views
 
-# Stage the bank's views are written from. Before the tree, the view would
-# carry the unbuffered clock gates' delays as clock latency, so the earliest
-# is the tree.
-BANK_VIEW_STAGE ?= 4_cts
+# Stage the bank's views are written from: the final database, or the tree
+# (4_cts) for an early start of the top. Before the tree, the view would
+# carry the unbuffered clock gates' delays as clock latency.
+BANK_VIEW_STAGE ?= 6_final
+BANK_VIEW_FROM := $(if $(filter 4_cts,$(BANK_VIEW_STAGE)),cts,final)
 
 FLOW_COMMON := flow/common.mk
 FLOW_SETTINGS := --var 'FLOW_DONT_USE=$(FLOW_DONT_USE)'
@@ -40,12 +45,14 @@ $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)' \
 	$(if $(3),VERILOG_FILES='$(abspath $(3))') \
 	BANK_VIEWS=$(abspath $(BANK_VIEWS)) \
+	POST_DETAIL_PLACE_TCL=$(abspath flow/scripts/supply_connect.tcl) \
 	$(2) > $(FLOW_BUILD)/$(1)/$(notdir $(basename $@)).log 2>&1 || \
 	{ tail -40 $(FLOW_BUILD)/$(1)/$(notdir $(basename $@)).log; exit 1; }
 endef
 
-.PHONY: bank-synth bank-floorplan bank-place bank-cts bank-views top-synth top-floorplan top-place
-.PHONY: bank-report top-report flow-check flow-clean
+.PHONY: bank-synth bank-floorplan bank-place bank-cts bank-grt bank-route bank-views
+.PHONY: top-synth top-floorplan top-place
+.PHONY: bank-report bank-pictures top-report flow-check flow-clean
 .PHONY: FORCE
 FORCE:
 
@@ -53,6 +60,8 @@ bank-synth: $(BANK_BUILD)/synth.done
 bank-floorplan: $(BANK_BUILD)/floorplan.done
 bank-place: $(BANK_BUILD)/place.done
 bank-cts: $(BANK_BUILD)/cts.done
+bank-grt: $(BANK_BUILD)/grt.done
+bank-route: $(BANK_BUILD)/final.done
 bank-views: $(BANK_BUILD)/views.done
 top-synth: $(TOP_BUILD)/synth.done
 top-floorplan: $(TOP_BUILD)/floorplan.done
@@ -80,7 +89,7 @@ $(BANK_BUILD)/floorplan.done: $(BANK_BUILD)/floorplan.sum
 # Bank placement through detailed placement
 $(BANK_BUILD)/place.sum: $(BANK_BUILD)/floorplan.done FORCE
 	@python3 flow/stamp.py $@ $(BANK_BUILD)/floorplan.sum $(FLOW_COMMON) flow/cre_bank/config.mk \
-		flow/scripts/scan_stitch.tcl $(FLOW_SETTINGS)
+		flow/scripts/scan_stitch.tcl flow/scripts/supply_connect.tcl $(FLOW_SETTINGS)
 
 $(BANK_BUILD)/place.done: $(BANK_BUILD)/place.sum
 	$(call orfs,cre_bank,do-place)
@@ -89,15 +98,45 @@ $(BANK_BUILD)/place.done: $(BANK_BUILD)/place.sum
 # Bank clock tree, with repair against the budgets that follow it
 $(BANK_BUILD)/cts.sum: $(BANK_BUILD)/place.done FORCE
 	@python3 flow/stamp.py $@ $(BANK_BUILD)/place.sum $(FLOW_COMMON) flow/cre_bank/config.mk \
-		flow/scripts/post_cts.tcl $(FLOW_SETTINGS)
+		flow/scripts/bank_pre_cts.tcl flow/scripts/bank_post_cts.tcl flow/scripts/post_cts.tcl $(FLOW_SETTINGS)
 
 $(BANK_BUILD)/cts.done: $(BANK_BUILD)/cts.sum
 	$(call orfs,cre_bank,do-cts)
 	touch $@
 
+# Bank global route, with repair on its parasitics; it stops on overflow
+$(BANK_BUILD)/grt.sum: $(BANK_BUILD)/cts.done FORCE
+	@python3 flow/stamp.py $@ $(BANK_BUILD)/cts.sum $(FLOW_COMMON) flow/cre_bank/config.mk \
+		flow/scripts/bank_post_grt.tcl $(FLOW_SETTINGS)
+
+$(BANK_BUILD)/grt.done: $(BANK_BUILD)/grt.sum
+	$(call orfs,cre_bank,do-5_1_grt)
+	touch $@
+
+# Bank detailed route and fillers, only from a global route without overflow
+# and with timing nearly met
+$(BANK_BUILD)/droute.sum: $(BANK_BUILD)/grt.done FORCE
+	@python3 flow/stamp.py $@ $(BANK_BUILD)/grt.sum $(FLOW_COMMON) flow/cre_bank/config.mk \
+		flow/route_gate.py $(FLOW_SETTINGS)
+
+$(BANK_BUILD)/droute.done: $(BANK_BUILD)/droute.sum
+	python3 flow/route_gate.py $(BANK_BUILD)/logs/asap7/cre_bank/base/5_1_grt.log \
+		$(BANK_BUILD)/reports/asap7/cre_bank/base/5_1_grt_timing.rpt
+	$(call orfs,cre_bank,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	touch $@
+
+# Bank final database, extraction, report and GDS
+$(BANK_BUILD)/final.sum: $(BANK_BUILD)/droute.done FORCE
+	@python3 flow/stamp.py $@ $(BANK_BUILD)/droute.sum $(FLOW_COMMON) flow/cre_bank/config.mk \
+		constraints/cre_bank.sdc flow/scripts/bank_final_report.tcl $(FLOW_SETTINGS)
+
+$(BANK_BUILD)/final.done: $(BANK_BUILD)/final.sum
+	$(call orfs,cre_bank,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
+	touch $@
+
 # Bank views for the top, one session a corner
-$(BANK_BUILD)/views.sum: $(BANK_BUILD)/cts.done FORCE
-	@python3 flow/stamp.py $@ $(BANK_BUILD)/cts.sum $(FLOW_COMMON) constraints/cre_bank.sdc \
+$(BANK_BUILD)/views.sum: $(BANK_BUILD)/$(BANK_VIEW_FROM).done FORCE
+	@python3 flow/stamp.py $@ $(BANK_BUILD)/$(BANK_VIEW_FROM).sum $(FLOW_COMMON) constraints/cre_bank.sdc \
 		flow/scripts/write_views.tcl --var 'BANK_VIEW_STAGE=$(BANK_VIEW_STAGE)'
 
 $(BANK_BUILD)/views.done: $(BANK_BUILD)/views.sum
@@ -129,7 +168,7 @@ $(TOP_BUILD)/floorplan.done: $(TOP_BUILD)/floorplan.sum
 # Top placement through detailed placement
 $(TOP_BUILD)/place.sum: $(TOP_BUILD)/floorplan.done FORCE
 	@python3 flow/stamp.py $@ $(TOP_BUILD)/floorplan.sum $(FLOW_COMMON) flow/cre_top/config.mk \
-		flow/scripts/scan_stitch.tcl $(FLOW_SETTINGS)
+		flow/scripts/scan_stitch.tcl flow/scripts/supply_connect.tcl $(FLOW_SETTINGS)
 
 $(TOP_BUILD)/place.done: $(TOP_BUILD)/place.sum
 	$(call orfs,cre_top,do-place)
@@ -147,6 +186,14 @@ top-report: $(TOP_BUILD)/place.done
 	$(call orfs,cre_top,run RUN_SCRIPT=$(abspath flow/scripts/report_timing.tcl) \
 		RUN_LOG_NAME_STEM=report_$(REPORT_STAGE)_$(REPORT_MODE) REPORT_STAGE=$(REPORT_STAGE) REPORT_MODE=$(REPORT_MODE))
 	grep -A2 "^== " $(TOP_BUILD)/logs/asap7/cre_top/base/report_$(REPORT_STAGE)_$(REPORT_MODE).log
+
+# Layout pictures of the bank's placed and final databases
+BANK_PICTURES := $(BANK_BUILD)/pictures
+PICTURE_WIDTH ?= 1200
+bank-pictures: $(BANK_BUILD)/place.done $(BANK_BUILD)/final.done
+	mkdir -p $(BANK_PICTURES)
+	$(foreach stage,3_place 6_final,openroad -python -no_init -exit flow/scripts/layout_picture.py \
+		$(BANK_RESULTS)/$(stage).odb $(BANK_PICTURES)/$(stage).png $(PICTURE_WIDTH) &&) true
 
 # Floorplan and scan targets on the placed levels
 flow-check: $(BANK_BUILD)/place.done $(TOP_BUILD)/place.done

@@ -52,6 +52,16 @@ the RTL and flow the run was made from.
      - not routed
      - 3,458
      - 4849f1e
+   * - P2
+     - cre_top
+     - detailed placement
+     - +67.6
+     - 0
+     - +0.1 (ideal clock)
+     - not routed
+     - not routed
+     - not measured
+     - 0297f64
 
 Records of these runs are in ``runs/records/``. Layout pictures are in
 ``runs/pictures/`` (blue cells, dark blue flops, grey SRAMs, green banks,

@@ -4,7 +4,8 @@ include $(dir $(lastword $(MAKEFILE_LIST)))/../common.mk
 
 export DESIGN_NAME = cre_bank
 export DESIGN_NICKNAME = cre_bank
-export VERILOG_FILES ?= $(sort $(wildcard $(CRE_ROOT)/rtl/*.sv))
+BANK_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(CRE_ROOT)/designs/cre_bank.json)
+export VERILOG_FILES ?= $(addprefix $(CRE_ROOT)/,$(BANK_FILES))
 export SDC_FILE = $(CRE_ROOT)/constraints/cre_bank.sdc
 export CRE_SDC = $(SDC_FILE)
 
@@ -24,9 +25,28 @@ export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 export PDN_TCL = $(CRE_SCRIPTS)/bank_pdn.tcl
 
+# Placement
+export PLACE_DENSITY_LB_ADDON = 0.20
+
+# Clock tree
+# The write clock gates leave the tree builder's macro tree and are hung on
+# the register tree, each where its SRAM meets hold at its write pins.
+export PRE_CTS_TCL = $(CRE_SCRIPTS)/bank_pre_cts.tcl
+export POST_CTS_TCL = $(CRE_SCRIPTS)/bank_post_cts.tcl
+
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
+export POST_GLOBAL_ROUTE_TCL = $(CRE_SCRIPTS)/bank_post_grt.tcl
 
-# Placement
-export PLACE_DENSITY_LB_ADDON = 0.20
+# ASAP7's technology LEF states no antenna rules, so there is nothing to repair.
+export SKIP_ANTENNA_REPAIR = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
+# Fill
+# Fillers only: decap cells placed after routing can break spacing to the
+# wires beside them.
+export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
+
+# Final report
+export POST_FINAL_REPORT_TCL = $(CRE_SCRIPTS)/bank_final_report.tcl

@@ -82,7 +82,11 @@ proc port_net {name} {
   return $net
 }
 
-# Drive an output port from a flop, removing the constant that held it
+# Drive an output port from a chain's last flop through a buffer, removing
+# the constant that held it. The ports were buffered while they were still
+# tied, and buffer_ports leaves a constant port alone, so each gets its
+# buffer here: the same cell as the other output ports' buffers, placed at
+# the port for the placer to legalize.
 proc drive_port {name net} {
   set block [ord::get_db_block]
   set bterm [$block findBTerm $name]
@@ -99,7 +103,34 @@ proc drive_port {name net} {
       odb::dbNet_destroy $old
     }
   }
-  $bterm connect $net
+
+  set master ""
+  foreach other [$block getBTerms] {
+    if {[$other getIoType] ne "OUTPUT" || [$other getNet] eq "NULL"} continue
+    foreach iterm [[$other getNet] getITerms] {
+      if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set master [[$iterm getInst] getMaster]
+        break
+      }
+    }
+    if {$master ne ""} break
+  }
+  if {$master eq ""} {
+    error "scan_stitch: no buffered output port to take the buffer cell from"
+  }
+  set stem [string trim [regsub -all {\W+} $name _] _]
+  set buffer [odb::dbInst_create $block $master "${stem}_buffer"]
+  set output [odb::dbNet_create $block "${stem}_buffered"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  $bterm connect $output
+
+  set pin [$bterm getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
 }
 
 # Snake through flops in columns, up and down, starting and ending at the top
@@ -209,3 +240,6 @@ if {[$block findBTerm {scan_in[8]}] eq "NULL"} {
   drive_port {scan_out[8]} [link [port_net {scan_in[8]}] $order]
   puts "scan_stitch: chain 8, [llength $order] pclk flops"
 }
+
+# Supplies of the port buffers
+global_connect
