@@ -37,8 +37,10 @@ FLOW_COMMON := flow/common.mk
 FLOW_SETTINGS := --var 'FLOW_DONT_USE=$(FLOW_DONT_USE)'
 
 # $(call orfs,LEVEL,TARGETS,RTL): make's own log goes to LEVEL/STAGE.log
+# The stages named on one call depend on each other, so the call runs them one
+# at a time (-j1) even when the caller runs with -j.
 define orfs
-$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+$(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) \
 	WORK_HOME=$(abspath $(FLOW_BUILD)/$(1)) \
 	NUM_CORES=$(FLOW_CORES) \

@@ -11,26 +11,28 @@ L-shaped top (`cre_top`).
 
 ## Targets and results
 
-Figures come from commit `FIGURES_COMMIT` unless a row names another run.
-The design is not signed off: no level has been routed yet.
+The design is not signed off. Both levels are placed at 1.0 GHz, the bank has
+been routed to GDS and through a first full `signoff run`, and the top has
+not yet been through its clock tree or routing. Each figure names the run that
+made it (records in `runs/`) and the commit of its RTL and flow.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at SS | 1.0 GHz | bank +95 ps after the tree; top -22 ps placed | P1 |
-| Hold at SS and FF | 0 ps | bank +10 ps after the tree | P1 |
-| Egress throughput | 995 beats per 1,000 cycles | 1,000 | bench, workload |
-| Ingress throughput | 7,960 beats per 1,000 cycles | 8,000 | bench, workload |
-| Source port to SRAM write | 5 cycles at every bank | 5 by construction (R1, R2, R3, R4, SRAM) | latency report not run on a routed design |
-| Bank output to egress | at most 4 cycles | 4 (measured in simulation) | bench |
-| Cells per bank | about 21,000 | 25,016 at synthesis | P1 |
-| Cells at the top | about 13,000 | 18,013 at synthesis | P1 |
-| SLVT share | at most 35% per level | bank 15.1%, top 7.7% (placed) | P1 |
-| Bank outline | 3:2 at 54% | 126.056 x 84.941 um at 54.1% | P1 |
-| Top outline | L, 4:3 box, notch 40% x 45% | 536.382 x 402.300 um, notch empty | P1 |
-| Channels between banks | at most 12 um | 11.752 um, rows B to C 11.989 um; crossbar band 50.059 um | P1 |
-| Static IR drop | 3% per rail (bank 1.0%, top 2.0%) | not run | |
-| Flat timing across levels | met | not run | |
-| Mutants | 26 of 30, 14 of 20 in control | MUTANT_FIGURES | mutants |
+| Core clock, setup at SS, `func` | 1.0 GHz, WNS >= 0 | bank +95.4 ps after the tree; top +67.6 ps placed | P1 4849f1e; P2 0297f64 |
+| Hold at SS and FF | >= 0 | bank +10.0 ps after the tree; top +0.1 ps placed, ideal clock | P1 4849f1e; P2 0297f64 |
+| Egress throughput | >= 995 beats per 1,000 cycles | 1,000 | bench `workload`, 379b8aa |
+| Ingress throughput | >= 7,960 beats per 1,000 cycles | 8,000 | bench `workload`, 379b8aa |
+| Source port to SRAM write | 5 cycles at every bank | 5 at all eight banks, tightest stage R2 to R3 at bank 6 with +192 ps (placement parasitics) | latency report on P1, 4849f1e |
+| Bank output to egress port | at most 4 cycles | 4 at every bank | latency report on P1, 4849f1e |
+| Cells per bank | about 21,000 | 25,016 at four lanes (15,039 at two) | P1 4849f1e |
+| Cells at the top | about 13,000 | 19,104 | P2 0297f64 |
+| SLVT share | at most 35% per level | bank 13.8%, top 7.7% | slvt_share on P1, 4849f1e |
+| Bank outline | 3:2 at 54% | 126.056 x 84.941 um at 54.1% | P1 4849f1e |
+| Top outline | L in a 4:3 box, notch 40% x 45% | 536.382 x 402.300 um, notch empty on every layer | P1 4849f1e |
+| Channels between banks | at most 12 um | 11.752 um, rows B to C 11.989 um; crossbar band 50.059 um | P1 4849f1e |
+| Mutants | 26 of 30, and 14 of 20 in control | 30 of 30 and 20 of 20 (seed 1); 29 of 30 and 15 of 20 (seed 2) | mutants, 379b8aa |
+| Static IR drop | bank 1.0%, top 2.0% per rail | not run | |
+| Flat timing across both levels | met, extracted parasitics | not run on routed levels; on P1 with placement parasitics, hold at FF -28.3 ps inside the banks | flat_timing on P1, 4849f1e |
 
 ## Tools
 
