@@ -149,7 +149,7 @@ the same way, found R-16 to R-20. The plan was fixed after each review. Bench ru
      - minor
      - Duplicates are dropped and flagged, and every window and skew
        comparison is modulo 2^16.
-     - ``+test=errors`` (duplicates), ``+test=window_wrap``
+     - ``+test=errors`` (duplicates), ``+test=window``
    * - R-14
      - DR-14
      - Counters wrap after about 4.3 s of stall, and their clear sits in a
@@ -181,7 +181,7 @@ the same way, found R-16 to R-20. The plan was fixed after each review. Bench ru
        window, so their next chunks are dropped or land in the wrong slots.
      - serious
      - ``WINDOW`` is accepted only with ``MASK`` = 0 and ``IDLE`` = 1.
-     - ``+test=regs``, ``+test=window_wrap``
+     - ``+test=regs``, ``+test=window``
    * - R-18
      -
      - A dropped chunk never returns its credit. Every error costs the source

@@ -1,0 +1,51 @@
+======================================
+Own checks and their failure on a bad input
+======================================
+
+The project's own checks cover what ``signoff`` does not judge. Each was run on
+the design and then on a deliberately broken input, and each failed there with
+a non-zero exit. The broken inputs lived under ``build/`` and are not kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - Check
+     - Result on the design
+     - Broken input and what it reported
+   * - ``flow/check_floorplan.py``
+     - both placed levels pass (P1, P2): outline, notch, rows, channels,
+       pin sides and order, macro orientation, layers, SLVT, chains
+     - bank with SRAM 3 moved 6 um east and 20 um north and mirrored: three
+       failures (orientation, row, 1,050 cells in the keep-out); bank with
+       SRAM 1 moved onto SRAM 0: "macros legal" fails (overlap, not fixed);
+       the placed bank before supply pins were connected after placement:
+       "3714 supply pins without a supply net"; a missing database: exit 2
+   * - ``checks/four_state.py``
+     - no control output unknown after both resets at their minimum length
+     - a copy of the RTL without the reset of ``egr_valid``: X on 752 of 752
+       samples; without the reset of the bank's read sequencer: X on
+       ``apb_prdata``; iverilog missing, a syntax error, a time-out
+   * - ``checks/slvt_share.py``
+     - bank 13.8%, top 7.7%
+     - the bank netlist with every RVT cell renamed SLVT: 75.3%; an empty
+       module, a missing file, a truncated database
+   * - ``checks/latency_report.tcl``
+     - five stages from every source port to the SRAM write at all eight
+       banks, four from each bank to the egress
+     - one R4 flop replaced by an inverter: four stages at all eight banks;
+       one extra flop before an SRAM pin: six; one extra flop before
+       ``egr_valid``: five; a time-out
+   * - ``checks/flat_timing.tcl``
+     - fails on the placed design (hold at FF inside the banks, -28.3 ps)
+     - a missing SPEF, a top netlist without ``u_bank7``, an unknown mode, a
+       time-out, a SPEF with one net deleted (11 loaded pins without
+       parasitics)
+   * - ``model/run_models.sh``
+     - both models pass
+     - copies with the presence bits kept over a mask clear, no credit for a
+       dropped chunk, the free one edge early: each gave its counterexample;
+       no rumur on PATH; a time-out
+
+The latency report and the flat timing ran on the P1 databases with
+placement parasitics. Neither has run on routed levels yet.
