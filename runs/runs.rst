@@ -62,6 +62,16 @@ the RTL and flow the run was made from.
      - not routed
      - not measured
      - 0297f64
+   * - R1
+     - cre_bank
+     - GDS, full sign-off
+     - +124.0
+     - 0
+     - -1.7
+     - 0
+     - 0
+     - 4,095
+     - 3afdd67
 
 Records of these runs are in ``runs/records/``. Layout pictures are in
 ``runs/pictures/`` (blue cells, dark blue flops, grey SRAMs, green banks,
