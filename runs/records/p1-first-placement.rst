@@ -76,6 +76,13 @@ edges. The ``ctl_*`` signals reach the west banks up to 57 ps over the bank's
 centre drives all eight banks. Both need RTL changes: per-port copies of the
 window registers, and one more register stage per bank on the control path.
 
+Shift mode
+==========
+
+At 5 ns with both test pins held at 1: the bank has +4,078 ps of setup and
++8.6 ps of hold after its tree, and the placed top +111 ps of setup and
++0.4 ps of hold with an ideal clock.
+
 Checks
 ======
 
