@@ -28,6 +28,12 @@ export PDN_TCL = $(CRE_SCRIPTS)/bank_pdn.tcl
 # Placement
 export PLACE_DENSITY_LB_ADDON = 0.20
 
+# Repair
+# Extracted slews came out up to 14% over the global route's estimate (an
+# AND4x1 into 100 um of wire: 320 ps estimated, 363 ps extracted against the
+# 320 ps limit), so repair keeps a 20% margin to the slew limit.
+export SLEW_MARGIN = 20
+
 # Clock tree
 # The write clock gates leave the tree builder's macro tree and are hung on
 # the register tree, each where its SRAM meets hold at its write pins.

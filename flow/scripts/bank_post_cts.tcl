@@ -7,8 +7,9 @@ set_wire_rc -clock -layer M5
 # Each gate taken off the tree in bank_pre_cts.tcl is hung on the path from the
 # clock port to the nearest leaf of the ungated register tree, which clocks
 # the R4 registers beside its SRAM. It starts one level above that leaf and
-# moves up a buffer at a time while its SRAM still misses hold at a write
-# pin (50 ps in the register file's view) and setup keeps 100 ps there.
+# moves up a buffer at a time while its SRAM still misses hold, with the
+# repair's margin, at a write pin (50 ps in the register file's view) and
+# setup keeps 100 ps there.
 # Registers and SRAM then share most of their clock path, and the write pins
 # need few hold buffers.
 set block [ord::get_db_block]
@@ -115,7 +116,7 @@ for {set round 0} {$round < 8} {incr round} {
   dict for {name entry} $gates {
     lassign $entry gate path level
     set pins [write_pins $gate]
-    if {$level == 0 || [worst_slack $pins min] >= 0 || [worst_slack $pins max] < 100} continue
+    if {$level == 0 || [worst_slack $pins min] >= $::env(HOLD_SLACK_MARGIN) || [worst_slack $pins max] < 100} continue
     incr level -1
     set clock_pin [$gate findITerm CLK]
     $clock_pin disconnect

@@ -37,6 +37,32 @@ proc clock_root {inst} {
   return ""
 }
 
+# Clock gate ahead of a register, through buffers and inverters; empty for
+# the ungated tree
+proc clock_gate {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      return [$driver getName]
+    }
+    set next [$driver findITerm A]
+    if {$next eq "NULL"} {
+      return ""
+    }
+    set net [$next getNet]
+  }
+  return ""
+}
+
 # A flop whose data comes straight from a register of another clock
 proc first_sync_stage {inst} {
   set own [clock_root $inst]
@@ -182,12 +208,24 @@ foreach inst [$block getInsts] {
 }
 
 if {[$block findBTerm {scan_in[8]}] eq "NULL"} {
-  # Bank: four chains west to east, each snaking over four columns
+  # Bank: four chains west to east, each snaking over four columns. A chain
+  # takes the flops of the ungated tree first and then those behind each
+  # clock gate. A hop between two trees times hold against their skew, which
+  # moved by up to 17 ps from global route to extraction, so chains cross
+  # between trees only a few times.
   set by_x [lsort -real -index 1 [lmap inst $flops {list $inst {*}[centre $inst]}]]
   set per_chain [expr {int(ceil(double([llength $by_x]) / 4))}]
   for {set chain 0} {$chain < 4} {incr chain} {
     set members [lmap entry [lrange $by_x [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]] {lindex $entry 0}]
-    set order [safe_end [snake $members 4]]
+    set trees [dict create {} {}]
+    foreach inst $members {
+      dict lappend trees [clock_gate $inst] $inst
+    }
+    set order {}
+    foreach gate [lsort [dict keys $trees]] {
+      lappend order {*}[snake [dict get $trees $gate] 4]
+    }
+    set order [safe_end $order]
     drive_port "scan_out\[$chain\]" [link [port_net "scan_in\[$chain\]"] $order]
     puts "scan_stitch: chain $chain, [llength $order] flops"
   }
