@@ -72,6 +72,16 @@ the RTL and flow the run was made from.
      - 0
      - 4,095
      - 3afdd67
+   * - R4
+     - cre_bank
+     - GDS, full sign-off
+     - +134.8
+     - 0
+     - +2.0
+     - 0
+     - 0
+     - 4,072
+     - 042ce7b
 
 Records of these runs are in ``runs/records/``. Layout pictures are in
 ``runs/pictures/`` (blue cells, dark blue flops, grey SRAMs, green banks,

@@ -61,3 +61,43 @@ reset pipeline has acted) and ``record`` (no row in ``runs/signoff.csv`` yet).
 They stand in ``signoff/pending``. The run was made before placement started
 to connect the supply pins of its repair buffers, which changes the placed
 database but not the final one, where the flow's final report connects them.
+
+Follow-up runs (R2 to R4)
+=========================
+
+The hold miss came from scan hops between the gated and the ungated clock
+trees: from global route to extraction the free tree got 25 ps earlier and
+the gated trees 12.5 ps, so a hop at +14.9 ps ended at -1.7 ps. A hold margin
+of 20 ps ran out of buffers (RSZ-0060 after 5,710). Stitching each chain
+through the free tree's flops first and then each gated tree's removed those
+hops (R3: hold +3.3 ps). An AND4x1 driving 100 um reached 363 ps of slew after
+extraction; a slew margin of 20 fixed it (R4).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Setup SS (ps)
+     - Hold FF (ps)
+     - Hold buffers (tree + global route)
+     - Cell area (um2)
+   * - R1
+     - +124.0
+     - -1.7
+     - 2,533 + 343
+     - 4,095
+   * - R3
+     - +138.5
+     - +3.3
+     - 1,892 + 476
+     - 4,058
+   * - R4
+     - +134.8
+     - +2.0 (shift +3.5)
+     - 2,099 + 420
+     - 4,072
+
+In R4 every check passes except ``gatesim`` and ``record``, both pending.
+Port skew 25.2 ps, clock skew 39.8 ps, clock slew 23.8 ps, insertion 265 ps,
+power 38.4 mW, IR drop 0.56%. Hold of +2.0 ps leaves less than the 4 to 6 ps
+that flat timing is expected to cost, so the flat run may still show misses.

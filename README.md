@@ -18,8 +18,8 @@ made it (records in `runs/`) and the commit of its RTL and flow.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at SS, `func` | 1.0 GHz, WNS >= 0 | bank +124.0 ps routed, extracted; top +67.6 ps placed | R1 3afdd67; P2 0297f64 |
-| Hold at SS and FF | >= 0 | bank -1.7 ps at FF on 2 endpoints, +7.7 ps at SS; top +0.1 ps placed, ideal clock | R1 3afdd67; P2 0297f64 |
+| Core clock, setup at SS, `func` | 1.0 GHz, WNS >= 0 | bank +134.8 ps routed, extracted; top +67.6 ps placed | R4 042ce7b; P2 0297f64 |
+| Hold at SS and FF | >= 0 | bank +2.0 ps at FF; top +0.1 ps placed, ideal clock | R4 042ce7b; P2 0297f64 |
 | Egress throughput | >= 995 beats per 1,000 cycles | 1,000 | bench `workload`, 379b8aa |
 | Ingress throughput | >= 7,960 beats per 1,000 cycles | 8,000 | bench `workload`, 379b8aa |
 | Source port to SRAM write | 5 cycles at every bank | 5 at all eight banks, tightest stage R2 to R3 at bank 6 with +192 ps (placement parasitics) | latency report on P1, 4849f1e |
@@ -87,11 +87,11 @@ Closed:
   swapped and stitched by location; the floorplan and scan check and
   `signoff --early` pass on both (CI).
 - The bank routed to GDS: DRC, LVS, routing, IR drop, power, equivalence,
-  crossings and setup pass in its full sign-off run (R1).
+  crossings, setup and hold pass in its full sign-off run (R4); gatesim and
+  record are open.
 
 Open (each miss with its figure is in `signoff/pending`):
 
-- Bank hold at FF, -1.7 ps on two scan inputs.
 - Gate-level simulation from random starts: the top units' assertions fire
   before the reset pipeline has acted.
 - The top's clock tree, routing, GDS and full sign-off; the top grid's IR
