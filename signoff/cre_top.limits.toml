@@ -5,6 +5,7 @@ cells = 26000
 
 [limits]
 ir_drop_pct = 2.0
+size_ratio = 1.0
 
 [routing]
 top_layer = "M7"
@@ -62,3 +63,8 @@ min = 995
 [[goal]]
 figure = "bench_ingress_beats_per_kcycle"
 min = 7960
+
+# Outline at RTL freeze: the L's 4:3 bounding box
+[[goal]]
+figure = "die_area_um2"
+max = 215800
