@@ -236,8 +236,28 @@ module cre_bank
     end
   end
 
+  // Checks start once rst_n has been low for four cycles in a row, as in the
+  // crossbar. After a random start, reset_n and the state behind it mean
+  // nothing until then. Shift loads scan data, so the checks stop at scan_en
+  // and wait for the next reset.
+  logic [2:0] reset_cycles = '0;
+  logic       reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (rst_n) begin
+      reset_cycles <= '0;
+    end else if (reset_cycles != 3'd4) begin
+      reset_cycles <= reset_cycles + 1'b1;
+    end
+    if (scan_en) begin
+      reset_seen <= 1'b0;
+    end else if (reset_cycles == 3'd4) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_n && reset_seen) begin
       for (int s = 0; s < NUM_SOURCES; s++) begin
         assert (!(sram_wen[s] && sram_ren && sram_waddr[s*ADDR_WIDTH+BEAT_INDEX_WIDTH +: SLOT_WIDTH] == sram_raddr[ADDR_WIDTH-1:BEAT_INDEX_WIDTH]))
           else $error("source %0d writes slot %0d in the cycle it is read", s, sram_raddr[ADDR_WIDTH-1:BEAT_INDEX_WIDTH]);
