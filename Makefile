@@ -7,6 +7,7 @@ LEVELS := cre_bank cre_top
 
 .PHONY: help vectors bench bench-bank bench-top mutants coverage coverage-bank coverage-top model early early-bank early-top floorplan-check four-state ci ci-function ci-flow clean
 .PHONY: signoff signoff-bank signoff-top handoff flat-timing latency-report slvt-share scan-shift ir-sum ir-peak ir-top-cells
+.PHONY: port-budgets clock-report pin-order
 
 help:
 	@echo "make bench      lock, design and bench checks at both levels"
@@ -78,17 +79,46 @@ signoff-bank: bank-route
 signoff-top: top-route
 	$(SIGNOFF) run signoff/cre_top.toml -j $(JOBS)
 
-# Hand-off views of both levels: GDS, abstract, Liberty a corner, netlist,
-# parasitics and constraints
+# Hand-off of both levels, assembled from the databases that sign-off read.
+# Nothing is rebuilt here, so run it after make signoff. The manifest fails
+# when a layout, view or parasitics file is not the one that sign-off recorded.
 HANDOFF := build/handoff
-handoff: bank-route bank-views top-route top-views
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/cre_bank $(HANDOFF)/cre_top
-	for kind in gds v spef; do cp $(BANK_RESULTS)/6_final.$$kind $(HANDOFF)/cre_bank/cre_bank.$$kind; done
-	for kind in gds v spef; do cp $(TOP_RESULTS)/6_final.$$kind $(HANDOFF)/cre_top/cre_top.$$kind; done
-	cp $(BANK_VIEWS)/cre_bank.lef $(BANK_VIEWS)/cre_bank_*.lib constraints/cre_bank.sdc $(HANDOFF)/cre_bank/
-	cp $(TOP_VIEWS)/cre_top.lef $(TOP_VIEWS)/cre_top_*.lib constraints/cre_top.sdc $(HANDOFF)/cre_top/
-	ls -l $(HANDOFF)/cre_bank $(HANDOFF)/cre_top
+ASAP7_NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+HANDOFF_LIBS := $(foreach vt,LVT RVT SLVT,$(wildcard $(ASAP7_NLDM)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)) \
+	$(ASAP7_NLDM)/fakeregfile_128x64.lib
+
+# $(call handoff_level,LEVEL,RESULTS,VIEWS,EXTRA_LIBRARY)
+# Constraints are written out by sta once per mode, so that they load without
+# our mode variables and without sign-off's helper procedures.
+define handoff_level
+mkdir -p $(HANDOFF)/$(1) $(HANDOFF).logs
+for kind in odb gds v; do cp $(2)/6_final.$$kind $(HANDOFF)/$(1)/$(1).$$kind; done
+cp $(3)/$(1).lef $(3)/$(1)_slow.lib $(3)/$(1)_typical.lib $(3)/$(1)_fast.lib $(HANDOFF)/$(1)/
+cp build/signoff/$(1)/parasitics/SS.spef $(HANDOFF)/$(1)/$(1)_slow.spef
+cp build/signoff/$(1)/parasitics/TT.spef $(HANDOFF)/$(1)/$(1)_typical.spef
+cp build/signoff/$(1)/parasitics/FF.spef $(HANDOFF)/$(1)/$(1)_fast.spef
+for mode in func shift; do \
+	printf '%s\n' 'foreach library {$(HANDOFF_LIBS) $(4)} { read_liberty $$library }' \
+		'read_verilog $(HANDOFF)/$(1)/$(1).v' 'link_design $(1)' "set ::SIGNOFF_MODE $$mode" \
+		'set ::clock_tree_built 1' 'read_sdc constraints/$(1).sdc' \
+		"write_sdc -no_timestamp $(HANDOFF)/$(1)/$(1)_$$mode.sdc" | \
+	env -u SDC_MODE sta -no_splash -exit /dev/stdin > $(HANDOFF).logs/$(1)_$$mode.sdc.log 2>&1 || \
+	{ tail -5 $(HANDOFF).logs/$(1)_$$mode.sdc.log; exit 1; }; \
+done
+PIN_ORDER_DB=$(HANDOFF)/$(1)/$(1).odb PIN_ORDER_FILE=$(HANDOFF)/$(1)/$(1).pins \
+	openroad -no_init -exit flow/pin_order.tcl > $(HANDOFF).logs/$(1)_pins.log 2>&1
+diff <(grep -v '^#' doc/pins/$(1).pins) <(grep -v '^#' $(HANDOFF)/$(1)/$(1).pins) > /dev/null || \
+	{ echo "handoff: doc/pins/$(1).pins is not the pin order of the layout; run make pin-order"; exit 1; }
+endef
+
+handoff:
+	rm -rf $(HANDOFF) $(HANDOFF).logs
+	$(call handoff_level,cre_bank,$(BANK_RESULTS),$(BANK_VIEWS))
+	$(call handoff_level,cre_top,$(TOP_RESULTS),$(TOP_VIEWS),$(BANK_VIEWS)/cre_bank_slow.lib)
+	mkdir -p $(HANDOFF)/reports/flat_timing $(HANDOFF)/reports/latency_report
+	cp build/checks/flat_timing/*.result $(HANDOFF)/reports/flat_timing/
+	cp build/checks/latency_report/report.result $(HANDOFF)/reports/latency_report/
+	$(PYTHON) flow/handoff_manifest.py $(HANDOFF) --signoff build/signoff
 
 # Own checks
 four-state:
@@ -107,6 +137,20 @@ flat-timing: bank-views
 latency-report: bank-views
 	$(FINAL_LEVELS) sta -no_splash -exit checks/latency_report.tcl
 
+# Bank port budgets at all eight placements, and clock arrival per level,
+# on the same flat design
+port-budgets:
+	$(FINAL_LEVELS) sta -no_splash -exit checks/port_budgets.tcl
+
+clock-report:
+	$(FINAL_LEVELS) sta -no_splash -exit checks/clock_report.tcl
+
+# Pin order of each level, written from its floorplan into doc/pins
+PIN_STAGE ?= 2_floorplan
+pin-order:
+	$(foreach level,$(LEVELS),PIN_ORDER_DB=$(FLOW_BUILD)/$(level)/results/asap7/$(level)/base/$(PIN_STAGE).odb \
+		PIN_ORDER_FILE=doc/pins/$(level).pins openroad -no_init -exit flow/pin_order.tcl &&) true
+
 slvt-share: bank-route top-route
 	$(PYTHON) checks/slvt_share.py $(BANK_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.odb
 
@@ -114,9 +158,12 @@ scan-shift: bank-route top-route
 	$(PYTHON) checks/scan_shift.py --level cre_bank --netlist $(BANK_RESULTS)/6_final.v
 	$(PYTHON) checks/scan_shift.py --level cre_top --netlist $(TOP_RESULTS)/6_final.v --bank-netlist $(BANK_RESULTS)/6_final.v
 
-# Sum of both levels' drop per rail, from their sign-off reports
+# Sum of both levels' drop per rail, from their sign-off reports. The top's
+# share is its drop over its own cells, since sign-off's solver takes each
+# bank's whole current at one terminal in the bank's middle.
 ir-sum:
-	$(PYTHON) checks/ir_drop_sum.py build/signoff/cre_bank/report.json build/signoff/cre_top/report.json
+	$(PYTHON) checks/ir_drop_sum.py build/signoff/cre_bank/report.json build/signoff/cre_top/report.json \
+		--top-cells build/signoff/cre_top/ir
 
 # The top's drop at its own cells, from sign-off's solution, which takes each
 # bank's current at one terminal in the bank's middle
@@ -133,10 +180,11 @@ ir-peak: bank-route
 
 # Every level to GDS, then sign-off and the project's own checks. A failing
 # check does not stop the others, and fails the target at the end.
-SIGNOFF_STEPS := signoff-bank signoff-top ir-sum ir-top-cells handoff flat-timing latency-report scan-shift slvt-share four-state
+SIGNOFF_STEPS := signoff-bank signoff-top ir-sum ir-top-cells flat-timing latency-report port-budgets clock-report \
+	scan-shift slvt-share four-state handoff
 signoff:
 	$(MAKE) bank-route bank-views
-	$(MAKE) top-route
+	$(MAKE) top-route top-views
 	failed=""; for step in $(SIGNOFF_STEPS); do $(MAKE) $$step || failed="$$failed $$step"; done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
 

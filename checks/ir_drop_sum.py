@@ -3,6 +3,7 @@
 import argparse
 import json
 import math
+import pathlib
 import re
 import sys
 
@@ -81,10 +82,31 @@ def read_level(path):
             'rails': rails}
 
 
+def top_cell_drops(folder):
+    """Worst drop per rail over the top's own cells, in percent of the supply."""
+    sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
+    import ir_top_cells
+    folder = pathlib.Path(folder)
+    try:
+        supply = ir_top_cells.supply_volts(folder / 'VDD.log')
+        drops = {}
+        for net in ir_top_cells.NETS:
+            drop, instance, x, y = ir_top_cells.worst_drop(folder / ('%s.voltage.csv' % net), net, supply,
+                                                           [r'u_bank\d'])
+            drops[net] = {'percent': 100.0 * drop / supply, 'mv': 1000.0 * drop,
+                          'where': '%s (%s, %s), own cells' % (instance, x, y)}
+    except SystemExit:
+        raise Unreadable('cannot read the top cells\' drop from %s' % folder)
+    return drops
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument('bank', nargs='?', default='build/signoff/cre_bank/report.json')
     parser.add_argument('top', nargs='?', default='build/signoff/cre_top/report.json')
+    parser.add_argument('--top-cells', metavar='IR_DIR',
+                        help="take the top's drop over its own cells from sign-off's solution in IR_DIR, "
+                             "since the solver takes each bank's whole current at one terminal")
     arguments = parser.parse_args()
 
     failures = []
@@ -93,6 +115,16 @@ def main():
         try:
             levels[level] = read_level(path)
             print('%-5s %-10s %s (ir %s)' % (level, levels[level]['name'], path, levels[level]['status']))
+        except Unreadable as error:
+            failures.append(str(error))
+
+    if arguments.top_cells and 'top' in levels:
+        try:
+            for rail, drop in top_cell_drops(arguments.top_cells).items():
+                if rail not in levels['top']['rails']:
+                    failures.append('rail %s is in %s only' % (rail, arguments.top_cells))
+                    continue
+                levels['top']['rails'][rail].update(drop)
         except Unreadable as error:
             failures.append(str(error))
 

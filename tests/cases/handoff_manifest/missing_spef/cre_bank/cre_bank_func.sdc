@@ -1,0 +1,1 @@
+stand-in for cre_bank_func.sdc
