@@ -27,6 +27,11 @@ load_ff = 10
 name = "fakeregfile_128x64"
 model = ["tb/fakeregfile_128x64.sv"]
 
+# Unpacked arrays of the lane that synthesis packs into wide registers
+[[retimed]]
+registers = ["g_lane*.u_lane.input_q*", "g_lane*.u_lane.align_term_q*", "g_lane*.u_lane.unpack_exponent_q*", "g_lane*.u_lane.unpack_significand_q*"]
+reason = "the flow's synthesis infers these unpacked arrays as memories and joins their constant-address words into wider words, so the final netlist names each flop after the wide word and its bit, and a name such as g_lane[0].u_lane.input_q[1][0] no longer points at the RTL register of that name; the registers are matched by their behaviour instead"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
