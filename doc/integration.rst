@@ -252,10 +252,23 @@ the following of them.
 - Every input goes straight into a pin register and every output comes from a
   flop, so the top sees one register at each bank pin.
 - One set of input and output budgets holds at all eight placements. It is
-  derived from the farthest placement, whose westmost pin (bank 6) is 302 um
-  from the crossbar register R2.
+  derived from the farthest placement. With R2 placed where its farthest bank
+  pin is nearest, that pin is 219 um from R2 for every source.
 - The Liberty model carries the bank's clock insertion delay, against which
   the top balances its tree at each bank's ``clk`` pin.
+- The model is taken at 60 ps of slew on ``clk`` and 200 ps on every other
+  input, and each input pin carries ``max_transition`` 200 ps, so the top's
+  repair must hold its nets to that. A model keeps each check at one input
+  slew. Written at 0 ps, as before, it read bank 6's input checks about 100 ps
+  better than flat timing, whose pins saw up to 584 ps.
+- The top puts a clock buffer (BUFx12f) beside each bank's ``clk`` pin. A long
+  top wire into ``clk`` split the bank's two clock branches past the last
+  point that common-path pessimism removal could credit, which cost up to
+  12 ps of hold inside bank 7 in flat timing.
+- The model's setup and hold checks carry no on-chip variation, since the
+  model is written with the derates set aside, while its delay arcs do take
+  the top's derate. Flat timing, with both netlists and their parasitics,
+  is the check across the bank edge.
 - ``rst_n`` is synchronous and comes from the top's reset pipeline, with the
   same depth for all banks.
 - The bank's static IR drop is at most 1.0% with its supply pins held ideal.

@@ -629,7 +629,7 @@ y = 210 to 382 um, so the north edge of B2 (x = 264 to 384 um) meets it.
         210 |+----------+ +----------+ +---+------+------------+  clock, reset, test
             ||    B0    | |    B1    | |    B2    |            |  and APB pins
         130 |+----------+ +----------+ +----------+ egress FIFO|
-        105 |== crossbar band, R2 at x = 192 ====   APB logic, |=> egress
+        105 |== crossbar band, R2 at x = 98..227 = APB logic, |=> egress
          80 |+----------+ +----------+ +----------+ reset and  |
             ||    A0    | |    A1    | |    A2    | clock entry|
           0 +--------------------------------------------------+
@@ -647,18 +647,29 @@ The region east of the rows and below the notch (x = 384 to 509 um) holds the
 egress FIFO, the APB logic and the reset and clock entry. Above row C, the
 northwest arm has about 80 um of height that the banks do not need.
 
-R2 sits at the centre of the rows, x = 192 um, in the middle of the band at
-y = 105 um. The farthest bank pin is the westmost pin of C0 (about x = 7 um,
-y = 222 um), at 185 + 117 = 302 um. The next farthest, the outer pins of A0,
-A2, B0 and B2, are about 210 um away. Sources 0 to 3 enter on the
-west edge at the band, at most 192 + 25 = 217 um from R2. Sources 4 to 7 enter
-on the south edge east of row A, below the east region, where their input
-buffers and port registers have rows beside the pins. With the pins below row A
-those cells found no rows near them and the global route overflowed between the
-pins and the channels. The farthest of these pins, at the die's southeast
-corner, is about 340 + 105 = 445 um from R2, which the port register's full
-cycle to R2 covers. R2 at the band's centre instead would put C0 at 364 um
-(R-11).
+R2 must serve two wires in one cycle each: R1 at the port to R2, and R2 to
+the farthest bank pin that it drives. The second is the harder one, since
+each R2 bit drives a pin on all eight banks. The flow therefore places the R2
+registers of each source at the point of the band whose largest Manhattan
+distance to that source's write pins on the eight banks is least
+(``flow/scripts/top_register_place.tcl``, from the banks' placed pins). For
+every source this distance comes to 218 to 219 um, to the outer pins of rows
+A, B and C alike, and the points lie between x = 98 and 227 um. Left alone,
+the placer put R2 beside the port instead, since R2's only two-pin net is the
+one from R1 and its broadcast nets cost the same wire anywhere inside their
+bounding box. In run T1, with R2 of sources 4 to 7 in the southeast corner,
+bank 6 was about 570 um of wire away and its write path missed setup at SS by
+112.6 ps flat. That path then spent about 1.2 ps per um in buffered wire,
+including slew well over the limit.
+
+The R1 registers of each source stand in the rows nearest the middle of its
+pins, and the wire from R1 to R2 is a two-pin net. From the west edge it is
+at most about 230 um, from the south edge at most about 435 um (source 7 to
+x = 227 um in the band). Each bank's control registers stand beside its
+control pins, and each row's E1 registers where the row's output pins are
+nearest, in the band for rows A and B and in the channel below row C for
+row C (at most 145 um from a pin). These registers are held in place through
+global placement and then legalized and repaired with the rest.
 
 .. list-table:: Pin edges of the top
    :header-rows: 1
@@ -714,6 +725,137 @@ and the built bank is larger, so the top grew with it.
 
 Channels between neighbouring banks are 11.752 um, and 11.989 um between rows
 B and C. The crossbar band is 50.059 um high.
+
+Size
+====
+
+The requirements estimate about 21,000 cells per bank and 13,000 at the top,
+at four lanes. The built levels are larger, so the planned sizes are
+corrected to what synthesis gives: 25,000 cells per bank and 19,100 at the
+top. The top had 19,166 cells at RTL freeze. Since its unpacked arrays are
+kept as registers (``--no-implicit-memories``), it synthesizes to 19,064.
+
+.. list-table:: Cells per level
+   :header-rows: 1
+   :widths: 16 20 16 16 16 16
+
+   * - Level
+     - Estimate in the requirements
+     - Synthesized
+     - Flops
+     - Buffers and inverters
+     - Planned size
+   * - ``cre_bank``
+     - about 21,000
+     - 25,016
+     - 4,233
+     - 4,711
+     - 25,000
+   * - ``cre_top``
+     - about 13,000
+     - 19,064
+     - 4,435
+     - 4,238
+     - 19,100
+
+The estimate was given per level only, so the units below have no planned
+figure of their own. Synthesis flattens each level, and we count every
+combinational cell with the registers that it feeds. A cell that feeds
+several units is shared out between them. The last column gives each unit
+synthesized on its own. It is larger, because no logic is shared or
+optimized across the unit's ports.
+
+.. list-table:: Cells per unit at four lanes
+   :header-rows: 1
+   :widths: 10 30 14 18 18
+
+   * - Level
+     - Unit
+     - Flops
+     - Cells in the level's netlist
+     - Cells synthesized alone
+   * - bank
+     - ``cre_reduce_lane`` (x4)
+     - 2,944
+     - 22,038
+     - 25,555
+   * - bank
+     - ``cre_bank_wr``
+     - 1,152
+     - 2,323
+     - 2,331
+   * - bank
+     - ``cre_bank_rd``
+     - 46
+     - 140
+     - 148
+   * - bank
+     - output, valid and SRAM stage registers, datapath clock gate
+     - 91
+     - 515
+     - 373
+   * - top
+     - ``cre_egress``
+     - 1,308
+     - 7,019
+     - 7,040
+   * - top
+     - ``cre_align``
+     - 1,015
+     - 4,280
+     - 4,908
+   * - top
+     - ``cre_xbar``
+     - 1,006
+     - 3,665
+     - 2,352
+   * - top
+     - ``cre_src_port`` (x8)
+     - 800
+     - 2,853
+     - 4,672
+   * - top
+     - ``cre_apb``
+     - 168
+     - 654
+     - 599
+   * - top
+     - ``cre_regs``
+     - 124
+     - 563
+     - 764
+   * - top
+     - reset synchronizers and pipeline
+     - 14
+     - 30
+     - 34
+
+In the bank, the four lanes alone exceed the estimate for the whole bank.
+Each lane holds 736 flops over its seven stages. Of its 5,500 cells, about
+1,240 go to the eight alignment shifters, 1,500 to the carry-save tree with
+its first add, 730 to the largest exponent and 620 to the carry-propagate
+add. The R3 and R4 registers of ``cre_bank_wr`` are 1,152 flops, one per bit
+of the eight write ports, and 1,136 of them drive an inverter.
+
+At the top, the egress FIFO takes most of the extra cells. ``cre_egress``
+alone is 7,019 cells, more than the 6,064 by which the top exceeds its
+estimate. The FIFO must cover the stop/go round trip of 17 cycles
+(``CTL_STAGES`` + ``BANK_LATENCY`` + 4), so it holds 17 entries of 65 bits,
+which is 1,105 flops. The library has no flop with an enable, so every stored
+bit also needs a hold multiplexer. The storage and its write side come to
+3,813 cells, and the 17-to-1 read multiplexer, which feeds both the output
+register and the skid entry, to about 2,750. In ``cre_xbar`` the R2 write
+data takes 1,536 cells, a flop and two inverters for each of its 512 bits,
+one after the port register and one after R2. The copies placed beside each
+port and each bank (432 window flops in ``cre_align``, 96 control flops in
+``cre_xbar`` and 8 reset flops) add about 800 cells.
+
+Three properties of the flow raise every count. Flops map to ``DFFHQNx1``
+only, because ``DFFHQx4`` has no scan twin, so 2,557 inverters in the bank
+and 2,574 at the top sit directly on a flop output. ABC adds 1,423 buffers in
+the bank and 1,387 at the top for fanout and timing. Scan insertion adds no
+cells, since each flop is swapped for its ``SDFH`` twin after the floorplan,
+but it does add area.
 
 Scan
 ====

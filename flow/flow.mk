@@ -166,7 +166,7 @@ $(TOP_BUILD)/synth.done: $(TOP_BUILD)/synth.sum
 $(TOP_BUILD)/floorplan.sum: $(TOP_BUILD)/synth.done FORCE
 	@python3 flow/stamp.py $@ $(TOP_RESULTS)/1_2_yosys.v $(FLOW_COMMON) flow/cre_top/config.mk \
 		constraints/cre_top.sdc flow/scripts/top_floorplan.tcl flow/scripts/scan_replace.tcl \
-		flow/scripts/top_pdn.tcl flow/top_outline.py $(BANK_VIEWS)/cre_bank.lef $(BANK_VIEWS)/cre_bank_slow.lib \
+		flow/scripts/top_pdn.tcl flow/scripts/top_post_pdn.tcl flow/top_outline.py $(BANK_VIEWS)/cre_bank.lef $(BANK_VIEWS)/cre_bank_slow.lib \
 		$(BANK_VIEWS)/cre_bank_fast.lib $(FLOW_SETTINGS)
 
 $(TOP_BUILD)/floorplan.done: $(TOP_BUILD)/floorplan.sum
@@ -176,7 +176,8 @@ $(TOP_BUILD)/floorplan.done: $(TOP_BUILD)/floorplan.sum
 # Top placement through detailed placement
 $(TOP_BUILD)/place.sum: $(TOP_BUILD)/floorplan.done FORCE
 	@python3 flow/stamp.py $@ $(TOP_BUILD)/floorplan.sum $(FLOW_COMMON) flow/cre_top/config.mk \
-		flow/scripts/scan_stitch.tcl flow/scripts/supply_connect.tcl $(FLOW_SETTINGS)
+		flow/scripts/scan_stitch.tcl flow/scripts/supply_connect.tcl flow/scripts/top_register_place.tcl \
+		flow/scripts/top_post_gpl.tcl $(FLOW_SETTINGS)
 
 $(TOP_BUILD)/place.done: $(TOP_BUILD)/place.sum
 	$(call orfs,cre_top,do-place)
@@ -185,7 +186,7 @@ $(TOP_BUILD)/place.done: $(TOP_BUILD)/place.sum
 # Top clock tree, balanced to each bank's insertion delay, then repair
 $(TOP_BUILD)/cts.sum: $(TOP_BUILD)/place.done FORCE
 	@python3 flow/stamp.py $@ $(TOP_BUILD)/place.sum $(FLOW_COMMON) flow/cre_top/config.mk \
-		flow/scripts/top_pre_cts.tcl flow/scripts/post_cts.tcl $(FLOW_SETTINGS)
+		flow/scripts/top_pre_cts.tcl flow/scripts/top_post_cts.tcl flow/scripts/post_cts.tcl $(FLOW_SETTINGS)
 
 $(TOP_BUILD)/cts.done: $(TOP_BUILD)/cts.sum
 	$(call orfs,cre_top,do-cts)
@@ -211,7 +212,7 @@ $(TOP_BUILD)/droute.done: $(TOP_BUILD)/droute.sum
 	$(call orfs,cre_top,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 	touch $@
 
-# Top route repair along the notch edge, on the routed database
+# Top route repair of any net that detailed routing left with violations
 $(TOP_BUILD)/eco.sum: $(TOP_BUILD)/droute.done FORCE
 	@python3 flow/stamp.py $@ $(TOP_BUILD)/droute.sum flow/scripts/top_route_eco.tcl
 

@@ -5,6 +5,10 @@ include $(dir $(lastword $(MAKEFILE_LIST)))/../common.mk
 export DESIGN_NAME = cre_top
 export DESIGN_NICKNAME = cre_top
 export VERILOG_FILES ?= $(sort $(wildcard $(CRE_ROOT)/rtl/*.sv))
+# Unpacked arrays stay registers: inferred as memories, their words were
+# joined into wider ones and the flops named after those, so that names in
+# the netlist pointed at other registers of the RTL.
+export SYNTH_SLANG_ARGS = --no-implicit-memories
 export SDC_FILE = $(CRE_ROOT)/constraints/cre_top.sdc
 export CRE_SDC = $(SDC_FILE)
 
@@ -26,8 +30,11 @@ export CORE_AREA = $(wordlist 13,24,$(TOP_OUTLINE))
 export FOOTPRINT_TCL = $(CRE_SCRIPTS)/top_floorplan.tcl
 export POST_FLOORPLAN_TCL = $(CRE_SCRIPTS)/scan_replace.tcl
 export MACRO_ROWS_HALO_X = 1.08
-export MACRO_ROWS_HALO_Y = 1.08
+# Rows stop 1.62 um short of a bank's edge: the grid's M5 straps end about
+# 1.6 um short of it, and the rail of a row beyond them would reach no strap.
+export MACRO_ROWS_HALO_Y = 1.62
 export PDN_TCL = $(CRE_SCRIPTS)/top_pdn.tcl
+export POST_PDN_TCL = $(CRE_SCRIPTS)/top_post_pdn.tcl
 
 # Routing
 # M8 and M9 carry only the grid.
@@ -41,11 +48,33 @@ export PLACE_DENSITY_LB_ADDON = 0.20
 # it are full, the nearest free rows are those of the band or the east
 # region, up to about 100 um away, beyond the legaliser's default search.
 export DETAIL_PLACEMENT_ARGS = -max_displacement 120
+# The crossbar's registers are placed where their bank pins are nearest and
+# held through global placement (flow/scripts/top_register_place.tcl).
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(CRE_SCRIPTS)/top_register_place.tcl
+export POST_GLOBAL_PLACE_TCL = $(CRE_SCRIPTS)/top_post_gpl.tcl
+
+# Repair
+# The bank's margins: extracted slews came out up to 14% over the global
+# route's estimate on the bank's long nets, and the top's nets are longer.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # Clock tree
 # The tree builder reads each bank's insertion delay from its view and
-# balances the bank's clk pin against the top's registers.
+# balances the bank's clk pin against the top's registers. The clock enters
+# on the notch edge, some 300 um from the sinks' centre, so the trunk is
+# buffered every 60 um. Leaf clusters of at most 20 sinks within 40 um keep
+# the far leaves (the control registers beside banks 6 and 7, the port
+# registers on the west and south edges) under the 60 ps clock slew limit.
+# Buffers up to BUFx16f: with BUFx24 the stock tree had nine levels and its
+# registers spread over 150 ps at placement; with these, seven levels and
+# 105 ps, for 1% fewer hold buffers.
+export CTS_BUF_DISTANCE = 60
+export CTS_CLUSTER_SIZE = 20
+export CTS_CLUSTER_DIAMETER = 40
+export CTS_BUF_LIST = BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 export PRE_CTS_TCL = $(CRE_SCRIPTS)/top_pre_cts.tcl
+export POST_CTS_TCL = $(CRE_SCRIPTS)/top_post_cts.tcl
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(CRE_SCRIPTS)/top_pre_grt.tcl

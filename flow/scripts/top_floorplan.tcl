@@ -208,3 +208,4 @@ foreach bterm [$block getBTerms] {
 if {[lsort $placed] ne [lsort $signal_ports]} {
   error "top_floorplan: placed [llength $placed] pins, the top has [llength $signal_ports]"
 }
+

@@ -1,6 +1,15 @@
 # Top timing after global routing, for the gate ahead of detailed routing
 
-# Detailed routing stays at M7 (top_pre_grt.tcl)
+# Timing repair on the global route's parasitics, with M8 still in the
+# global router's range
+estimate_parasitics -global_routing
+repair_timing_helper
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
+
+# Detailed routing stays at M7 (top_pre_grt.tcl). The incremental routes
+# above still had M8 in range, so that M7 counts over the banks.
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 estimate_parasitics -global_routing

@@ -8,3 +8,20 @@
 # range back to M7 for detailed routing.
 set_routing_layers -signal M2-M8 -clock M4-M7
 set_global_routing_layer_adjustment M8 1.0
+
+# M7 is the only layer over the banks, and the broadcast nets to row C cross
+# row B on it: the nets to bank 6's west pins overflowed M7 over bank 3 at
+# the platform's 25% reduction, and still at 5%. M7 carries no pins, so it
+# keeps its full capacity. The band's horizontal layers carry the R1 to R2
+# nets of sources 4 to 7 and the broadcast nets east to banks 2 and 5, and
+# overflowed near the channel beside bank 2 at 25%, so M2 to M6 keep 15%.
+set_global_routing_layer_adjustment M2-M6 0.15
+set_global_routing_layer_adjustment M7 0.0
+
+# Repair on the global route's parasitics is done in top_post_grt.tcl,
+# timing only. The stage's own repair_design legalised the placement after
+# each long net it buffered, about two minutes each time with 32,000 cells,
+# and had not finished after 25 minutes. Slew and load were repaired at
+# placement and after the tree, and what remains after routing goes to the
+# routed database's ECO stage.
+set ::env(SKIP_INCREMENTAL_REPAIR) 1
