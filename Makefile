@@ -5,7 +5,7 @@ SIGNOFF ?= signoff
 JOBS ?= 8
 LEVELS := cre_bank cre_top
 
-.PHONY: help vectors bench bench-bank bench-top mutants coverage coverage-bank coverage-top model early early-bank early-top floorplan-check four-state ci ci-function ci-flow clean
+.PHONY: help vectors bench bench-bank bench-top mutants coverage coverage-bank coverage-top model early early-bank early-top floorplan-check four-state ci ci-function ci-bench ci-coverage ci-mutants ci-flow clean
 .PHONY: signoff signoff-bank signoff-top handoff flat-timing latency-report slvt-share scan-shift ir-sum ir-peak ir-top-cells
 .PHONY: port-budgets clock-report pin-order
 
@@ -58,14 +58,23 @@ early-top: top-place
 # Floorplan and scan targets on both placed levels
 floorplan-check: flow-check
 
-# What CI runs: the function checks beside the flow through placement
+# What CI runs: the function checks beside the flow through placement. The
+# bench, coverage and mutants run side by side, each in its own output
+# folder. One after another they took 36 minutes on a loaded machine
+# (bench 9.5, coverage 14.6, mutants 12.1 minutes).
 ci:
-	$(MAKE) -j 2 ci-function ci-flow
+	$(MAKE) -j 4 ci-bench ci-coverage ci-mutants ci-flow
 
-ci-function:
-	$(MAKE) JOBS=6 bench
-	$(MAKE) JOBS=6 coverage
-	$(MAKE) JOBS=6 mutants
+ci-function: ci-bench ci-coverage ci-mutants
+
+ci-bench:
+	$(MAKE) JOBS=3 bench
+
+ci-coverage:
+	$(MAKE) JOBS=3 coverage
+
+ci-mutants:
+	$(MAKE) JOBS=3 mutants
 
 # The top starts from the bank's views at its clock tree, so CI does not
 # route the bank.
