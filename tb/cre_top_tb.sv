@@ -1744,7 +1744,9 @@ module cre_top_tb;
         paused[s] = 1;
         clear_source(s);
       end
-      ready_percent = 0;
+      // The first round keeps the egress open, so the banks still take read
+      // steps while scan_en holds the SRAMs off.
+      ready_percent = round == 0 ? 100 : 0;
       @(negedge clk);
       clk_period = 5.0;
       pclk_period = 5.0;
