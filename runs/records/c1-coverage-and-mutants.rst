@@ -63,7 +63,8 @@ been run again with these checks.
      - With the SRAM pin checks
    * - ``cre_top``, seed 2
      - 29 of 30, 15 of 20
-     - 30 of 30, 16 of 20 with both rules; top 96 survives without the read rule
+     - 30 of 30, 16 of 20 with both rules; 30 of 30, 15 of 20 with the
+       clock rule alone (top 96 survives)
    * - ``cre_bank``, seed 2
      - 30 of 30, 16 of 20
      - 30 of 30, 16 of 20
