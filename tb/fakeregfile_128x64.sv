@@ -27,7 +27,8 @@ module fakeregfile_128x64 (
 
   // Clock phase
   // Both clock pins are gated from one core clock, so an edge of one pin must
-  // never meet the opposite edge of the other.
+  // never meet the opposite edge of the other. Edges at time 0 are the pins
+  // leaving X and are not checked.
   realtime write_rise = -1.0;
   realtime write_fall = -1.0;
   realtime read_rise = -1.0;
@@ -35,22 +36,22 @@ module fakeregfile_128x64 (
 
   always @(posedge wclk) begin
     write_rise = $realtime;
-    if (write_rise == read_fall) $error("%m: write clock rises as the read clock falls");
+    if ($realtime > 0 && write_rise == read_fall) $error("%m: write clock rises as the read clock falls");
   end
 
   always @(negedge wclk) begin
     write_fall = $realtime;
-    if (write_fall == read_rise) $error("%m: write clock falls as the read clock rises");
+    if ($realtime > 0 && write_fall == read_rise) $error("%m: write clock falls as the read clock rises");
   end
 
   always @(posedge rclk) begin
     read_rise = $realtime;
-    if (read_rise == write_fall) $error("%m: write clock falls as the read clock rises");
+    if ($realtime > 0 && read_rise == write_fall) $error("%m: write clock falls as the read clock rises");
   end
 
   always @(negedge rclk) begin
     read_fall = $realtime;
-    if (read_fall == write_rise) $error("%m: write clock rises as the read clock falls");
+    if ($realtime > 0 && read_fall == write_rise) $error("%m: write clock rises as the read clock falls");
   end
 
 endmodule
