@@ -161,8 +161,28 @@ module cre_bank_rd
   end
 
   // Start protocol
+  // Checks start once reset_n has been low for four cycles in a row, as in
+  // the rest of the bank. After a random start the control registers mean
+  // nothing until then. Shift loads scan data, so the checks stop at scan_en
+  // and wait for the next reset.
+  logic [2:0] reset_cycles = '0;
+  logic       reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
     if (reset_n) begin
+      reset_cycles <= '0;
+    end else if (reset_cycles != 3'd4) begin
+      reset_cycles <= reset_cycles + 1'b1;
+    end
+    if (scan_en) begin
+      reset_seen <= 1'b0;
+    end else if (reset_cycles == 3'd4) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_n && reset_seen) begin
       assert (!start_q || go_q)
         else $error("ctl_start without ctl_go");
       assert (!start_q || !running_q)
