@@ -211,8 +211,8 @@ Findings that need a layout
 ===========================
 
 Some of the findings above could only be settled on a layout. These are the
-figures from the bank's signed-off run R4 and the top's first full pass T1
-(records in ``runs/``).
+figures from the bank's signed-off run R4, the top's first full pass T1 and
+its second, T2 (records in ``runs/``).
 
 .. list-table::
    :header-rows: 1
@@ -233,10 +233,19 @@ figures from the bank's signed-off run R4 and the top's first full pass T1
        bank at peak.
    * - R-11
      - Flat slack of the farthest bank
-     - Bank 6 (C0): -112.6 ps of setup at the slow corner from R2 to its
-       write registers, flat, where the top alone reads -24.7 ps. The placer
-       put R2 beside each source's port instead of at the rows' centre, so the
-       path is longer than the plan's 302 um.
+     - T1: bank 6 (C0) -112.6 ps of setup at the slow corner from R2 to its
+       write registers, flat, where the top alone read -24.7 ps. The placer
+       had put R2 beside each source's port. T2 places R2 where its farthest
+       bank pin is nearest (218 to 219 um for every source), and flat setup
+       into bank 6 is +145.2 ps, into bank 7 +114.9 ps, the worst bank edge.
+   * - R-08
+     - The top's share of the drop with the bump pitch used
+     - T1 read 9.35% on ``VSS`` at one rail of the band's top row, which lay
+       past the M5 straps' ends with 4 vias along 535 um. T2's rows stop
+       before the straps end (83 vias on every full rail of the band); the
+       figures of T2's sign-off run are in the README. ``VDD`` at a bank is
+       read at the solver's single terminal for the bank's whole current (see
+       the README), so the top's own cells stand in for the top's share.
    * - R-09
      - The crossbar band's congestion and height
      - The band is 50.059 um high. The final global route of T1 had no

@@ -33,6 +33,42 @@ Clocks and resets
 Setup is checked at SS, 0.63 V, 100 C and hold at SS and FF, with 5% OCV and
 with 30 ps of setup and 8 ps of hold uncertainty on both clocks.
 
+The clocks' insertion delay from the ``clk`` and ``pclk`` pins to the
+registers, measured flat on run T2 (``make clock-report``, midway between
+early and late arrival), is as follows. The port budgets below count from the
+mean arrival, so a die that times our ports against its own clock pin must
+add it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 16 18
+
+   * - Registers
+     - Mean at SS
+     - Skew at SS
+     - Mean at FF
+     - Skew at FF
+   * - the top's ``clk`` registers
+     - 571.5 ps
+     - 136.0 ps
+     - 385.3 ps
+     - 120.7 ps
+   * - the top's ``clk`` port registers
+     - 586.7 ps
+     - 149.0 ps
+     - 401.1 ps
+     - 119.7 ps
+   * - every ``clk`` register, banks included
+     - 549.0 ps
+     - 170.3 ps
+     - 372.2 ps
+     - 146.3 ps
+   * - the ``pclk`` registers
+     - 70.9 ps
+     - 3.4 ps
+     - 42.5 ps
+     - 3.5 ps
+
 ``rst_n`` (core) and ``presetn`` (APB) are active low and may be asserted
 asynchronously. They are released inside the block by a synchronizer in their
 own domain, so both clocks must run during and after a reset.

@@ -551,6 +551,103 @@ In ``shift`` the SRAM read and write enables and the SRAM clock gates are held
 off by ``scan_en``.
 
 
+Bank port budgets
+=================
+
+One set of budgets serves all eight bank placements. Each is counted from the
+mean clock arrival at the bank's registers and is given in the bank's
+constraints. The top's side of every path must fit its budget, and the bank
+closes against the rest of the cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 14 14 32
+
+   * - Pins
+     - Input max
+     - Input min
+     - Output max
+     - Driver and load
+   * - ``wr_*``, ``ctl_*`` (except ``ctl_busy``), ``rst_n``, ``scan_*``
+       inputs
+     - 600 ps
+     - 25 ps
+     -
+     - BUFx4 (RVT) in the bank's own run; the views are taken at 200 ps of
+       slew, which is each input's limit
+   * - ``out_*``, ``ctl_busy``, ``scan_out``
+     -
+     -
+     - 600 ps
+     - 10 fF
+
+The split gives the top 600 ps of the cycle because its longest path into a
+bank, R2 to the farthest bank pin, runs 219 um of buffered broadcast net. In run T2, flat setup from
+R2 into every bank kept +114.9 ps or more at the slow corner, so the split
+holds with margin on that path. The misses below come partly from the
+banks' spread of clock arrival.
+
+The measured figures of T2 (``make port-budgets``, flat with extracted
+parasitics, mode ``func``) do not yet meet the budgets at every placement.
+The worst pin of each kind is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 22 22 24
+
+   * - Bank
+     - Input max at SS (600)
+     - Input min at FF (25)
+     - Output max at SS (600)
+     - Bank's mean arrival at SS
+   * - 0
+     - 551.4 (``scan_in[0]``)
+     - 14.0 (``scan_in[2]``)
+     - 472.7 (``ctl_busy``)
+     - 549.5 ps
+   * - 1
+     - 514.0 (``wr_data[351]``)
+     - 16.1 (``scan_in[2]``)
+     - 727.6 (``ctl_busy``)
+     - 508.7 ps
+   * - 2
+     - 654.0 (``wr_data[355]``)
+     - 15.3 (``scan_in[2]``)
+     - 504.3 (``out_valid``)
+     - 525.3 ps
+   * - 3
+     - 581.2 (``wr_data[355]``)
+     - 14.5 (``scan_in[2]``)
+     - 471.1 (``ctl_busy``)
+     - 544.1 ps
+   * - 4
+     - 497.3 (``wr_data[355]``)
+     - 16.0 (``scan_in[2]``)
+     - 342.6 (``ctl_busy``)
+     - 514.8 ps
+   * - 5
+     - 654.9 (``wr_data[355]``)
+     - 15.6 (``scan_in[2]``)
+     - 421.2 (``out_valid``)
+     - 520.3 ps
+   * - 6
+     - 635.7 (``scan_in[0]``)
+     - 10.1 (``scan_in[2]``)
+     - 707.9 (``ctl_busy``)
+     - 639.5 ps
+   * - 7
+     - 631.6 (``wr_addr[37]``)
+     - 13.3 (``scan_in[2]``)
+     - 472.1 (``ctl_busy``)
+     - 567.2 ps
+
+The input minimum misses at every bank on the scan inputs, which the top
+feeds from its chain flops beside the bank. The maxima miss where a bank's
+clock arrives early (bank 1, 41 ps before bank 0) or late (bank 6, 90 ps
+after bank 0), which moves its window, and on the write data into banks 2 and
+5 at the east end of the rows.
+
+
 Scan ports
 ==========
 
