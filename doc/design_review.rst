@@ -227,10 +227,13 @@ its second, T2 (records in ``runs/``).
      - Bank: 38.4 mW on the average workload, of which the SRAMs take
        29.6 mW (with the 3 mW estimate each) and the logic 8.8 mW. Drop
        0.56% on the average workload and 0.73% in the bench window with
-       91% of the possible SRAM writes and 56% of the reads. Top: 338 mW with the eight banks at 38.45 mW each.
-       Top drop 2.76% on ``VDD`` (at bank 0, where sign-off takes each bank's current at one point in its middle; 1.16% at the top's own cells) and 9.35% on ``VSS`` at the clock root buffer, a local weakness not yet traced, fed from bumps at a 40 um pitch per rail (110 on
-       ``VDD`` and 105 on ``VSS``, on M9). The top has not been run with one
-       bank at peak.
+       91% of the possible SRAM writes and 56% of the reads. Top (T2):
+       341 mW with the eight banks. Sign-off reads 2.75% on ``VDD`` and 2.59%
+       on ``VSS`` at the one terminal it gives each bank's whole current, and
+       the top's own cells 1.26% and 1.25%, fed from bumps at a 40 um pitch
+       per rail (110 on ``VDD`` and 105 on ``VSS``, on M9). With the bank's
+       0.56% the sum is under 3% on both rails. The top has not been run
+       with one bank at peak.
    * - R-11
      - Flat slack of the farthest bank
      - T1: bank 6 (C0) -112.6 ps of setup at the slow corner from R2 to its
@@ -242,10 +245,10 @@ its second, T2 (records in ``runs/``).
      - The top's share of the drop with the bump pitch used
      - T1 read 9.35% on ``VSS`` at one rail of the band's top row, which lay
        past the M5 straps' ends with 4 vias along 535 um. T2's rows stop
-       before the straps end (83 vias on every full rail of the band); the
-       figures of T2's sign-off run are in the README. ``VDD`` at a bank is
-       read at the solver's single terminal for the bank's whole current (see
-       the README), so the top's own cells stand in for the top's share.
+       before the straps end (83 vias on every full rail of the band), and
+       the top's own cells read 1.26% on ``VDD`` and 1.25% on ``VSS``, under
+       the 2.0% share. At a bank the solver's single terminal for the bank's
+       whole current reads 2.75%, which the layout does not have.
    * - R-09
      - The crossbar band's congestion and height
      - The band is 50.059 um high. The final global route of T1 had no

@@ -360,7 +360,12 @@ writes the ``[power]`` table of the top's sign-off configuration.
 Not yet signed off
 ==================
 
-No level has completed a full pass. Timing at the SRAM pins, power and IR drop
-rest on the SRAM's typical-only view and are estimates. The bump pitch is an
-assumption, and the bank outline, the crossbar band height and the bank budgets
-follow from the first synthesis and global route.
+The bank is signed off (run R4's layout). The top is not: its second full
+pass, T2, misses setup at SS by 21.2 ps and hold at FF by 14.9 ps at the
+source port registers, and 565 bank input pins of row C exceed the 200 ps
+slew at which the bank views are taken. Flat timing and the bank port budgets
+miss as given in the interface specification. Timing at the SRAM pins, power
+and IR drop rest on the SRAM's typical-only view and are estimates. The bump
+pitch (40 um a rail) is an assumption. Sign-off's IR solver takes each bank's
+current at one terminal, so the top's share of the drop is taken at its own
+cells (1.26% on VDD, 1.25% on VSS in T2).

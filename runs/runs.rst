@@ -112,6 +112,36 @@ the RTL and flow the run was made from.
      - 0
      - 4,023
      - 2e21a99
+   * - T2
+     - cre_top
+     - clock tree and repair
+     - no miss found by repair
+     - 0
+     - +10.0 (5,746 buffers)
+     - not routed
+     - not routed
+     - not measured
+     - f779737
+   * - T2
+     - cre_top
+     - global route and repair
+     - +1.0
+     - 0
+     - +9.9 (506 more buffers)
+     - 0
+     - not routed
+     - not measured
+     - f779737
+   * - T2
+     - cre_top
+     - GDS, full sign-off
+     - -21.2
+     - -110.3
+     - -14.9
+     - 0
+     - 0
+     - 4,277
+     - f779737
 
 Records of these runs are in ``runs/records/``. Layout pictures are in
 ``runs/pictures/`` (blue cells, dark blue flops, grey SRAMs, green banks,

@@ -171,3 +171,69 @@ Own checks on T2
 Not done in T2: the clock tree's late port leaves, the slew misses at row C's
 bank pins, and the banks' spread of clock arrival (bank 6 late), which moves
 each bank's budget window.
+
+Sign-off
+========
+
+The full ``signoff run`` of T2 (commit 11f44e0, 77 minutes on ten threads)
+ends in ``SIGNOFF FAIL`` with 23 checks passed::
+
+  SIGNOFF FAIL cre_top (not signed off): 23 passed; failed: rtl, clocks;
+  open: gatesim, ir, slack, electrical, record
+
+``rtl`` and ``clocks`` passed every item of their own and failed only on
+their rows in ``signoff/pending``, which were removed afterwards. The register
+check now proves every register: the top's synthesis keeps unpacked arrays as
+registers (``--no-implicit-memories``), so no flop is named after a joined
+word (T1: 348 next states differed). The clock slew at the far leaves is met
+(T1: 243.9 ps against 60). ``gatesim`` failed at every random start on the
+read sequencer's start assertion in the bank, which had no reset qualifier;
+with it (commit 8f70de1) an ``--only gatesim`` run on the same layout passes
+all 24 runs. The open items are in ``signoff/pending``: setup -21.2 ps and
+hold -14.9 ps from the tree's late port leaves, 565 slew pins, and the IR
+solver's single terminal per bank (``tool:``), where the top's own cells read
+1.26% and 1.25% and the sums with the bank stay under 3% (``ir_drop_sum``:
+1.79% and 1.81%). DRC, LVS, routing, grid, power (341 mW) and the levels
+check pass.
+
+Short excerpts of the own checks' results are in ``runs/reports/t2/``.
+The latency report gives the slack of every stage from each source to each
+bank's SRAM write, but not the wire length of each stage, which was not
+measured.
+
+Before and after
+================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - T1
+     - T2
+   * - setup at SS, top alone
+     - -24.7 ps
+     - -21.2 ps
+   * - hold at FF, top alone
+     - -2.6 ps
+     - -14.9 ps
+   * - flat setup into bank 6
+     - -112.6 ps
+     - +145.2 ps
+   * - slew pins over the limit (SS)
+     - 300 (limit 320 ps)
+     - 565 (most at bank pins, limit 200 ps)
+   * - clock slew at the leaves
+     - 243.9 ps
+     - within 60 ps
+   * - VSS drop at the top's cells
+     - 9.35%
+     - 1.25%
+   * - hold buffers
+     - 4,204
+     - 6,252
+   * - detailed routing
+     - 101 min, 207 markers, ECO
+     - 49 min, 0 markers
+   * - checks passed in the full run
+     - 20
+     - 23 (25 counting rtl and clocks)

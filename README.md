@@ -11,34 +11,38 @@ L-shaped top (`cre_top`).
 
 ## Targets and results
 
-`cre_bank` is signed off: its full `signoff run` ends in `SIGNOFF PASS`, with
-its figures recorded in `runs/signoff.csv` (run R4, flow of commit 042ce7b,
-sign-off at commit 9cf93a2). The top has been through every stage to GDS and
-through one full `signoff run` (run T1), which ends in `SIGNOFF FAIL` with every miss listed in `signoff/pending`. The RTL is
-frozen as of commit 4954fa1. Each figure names the run that made it (records
-in `runs/`) and the commit of its RTL and flow.
+`cre_bank` is signed off: its full `signoff run` ends in `SIGNOFF PASS` (run
+R4's layout, sign-off at commit 6f1e688, figures in `runs/signoff.csv`). Two
+bench and assertion changes came after that run (commits 11f44e0 and
+8f70de1); the bank's gate-level runs with the second pass, but the bank's full
+run has not been repeated on them. The top is not signed off. Its second full
+pass (run T2, flow of commit f779737, sign-off at commit 11f44e0) ends in
+`SIGNOFF FAIL`, with its misses listed in `signoff/pending`. The RTL is frozen
+as of commit 4954fa1. Each figure names its run (records in `runs/`).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at SS, `func` | 1.0 GHz, WNS >= 0 | bank +134.8 ps; top -24.7 ps at SS (2 endpoints into bank 6); flat -112.6 ps at bank 6's write data | R4 042ce7b; T1 2e21a99 |
-| Hold at SS and FF | >= 0 | bank +2.0 ps at FF; top -2.6 ps at FF (2 endpoints at a port register); flat -8.9 ps at FF inside bank 7 | R4 042ce7b; T1 2e21a99 |
-| Egress throughput | >= 995 beats per 1,000 cycles | 1,000 | bench `workload`, 50d04d3 |
-| Ingress throughput | >= 7,960 beats per 1,000 cycles | 8,000 | bench `workload`, 50d04d3 |
-| Source port to SRAM write | 5 cycles at every bank | 5 from every source to all eight banks; worst stage R2 to R3 at bank 6, -112.6 ps flat | latency report on T1 |
-| Bank output to egress port | at most 4 cycles | 4 from every bank | latency report on T1 |
-| Cells per bank | about 21,000 | 25,016 at four lanes (15,039 at two) | R4 042ce7b |
-| Cells at the top | about 13,000 | 19,166 | T1 2e21a99 |
-| SLVT share | at most 35% per level | bank 13.8%, top 7.4% of the final cells | slvt_share on R4 and T1 |
-| DRC, LVS, routing | clean | bank: 0 markers beyond a stock block's, LVS clean, 0 router violations; top: 0 markers beyond a stock block's, LVS clean, 0 router violations | R4; T1 |
-| Power on the workload | | bank 38.4 mW, of which SRAMs 29.6 mW; top 338 mW with the eight banks at 38.45 mW each | R4; T1 |
-| Bank outline | 3:2 at 54% | 126.056 x 84.941 um, 54% at the floorplan, 61.4% after routing | R4 042ce7b |
-| Top outline | L in a 4:3 box, notch 40% x 45% | 536.382 x 402.300 um, notch empty on every layer | T1 2e21a99 |
-| Channels between banks | at most 12 um | 11.752 um, rows B to C 11.989 um; crossbar band 50.059 um | T1 2e21a99 |
-| Coverage | 90% of lines and branches | 100% and 100% at both levels | coverage, 50d04d3 |
-| Mutants | 26 of 30, and 14 of 20 in control | 30 of 30 and 20 of 20 (seed 1); 29 of 30 and 15 of 20 (seed 2) | mutants, 50d04d3 |
-| Static IR drop | bank 1.0%, top 2.0% per rail, 3% summed | bank 0.56% (3.9 mV); top VDD 2.76%, VSS 9.35% (65.5 mV at the clock root buffer) | R4; T1 |
-| Scan shift through every chain | every chain | 4 bank chains (1,059 / 1,056 flops), 9 top chains (4,777 / 4,774 / 85) | scan_shift on R4 and T1 |
-| Flat timing across both levels | met, extracted parasitics | setup at SS -112.6 ps (bank 6, farthest from R2), hold at FF -8.9 ps | flat_timing on T1 |
+| Core clock, setup at SS, `func` | 1.0 GHz, WNS >= 0 | bank +134.8 ps; top -21.2 ps (21 endpoints, port register to `accepted` in source port 1); flat -21.2 ps on the same path, +114.9 ps at the worst bank edge | R4; T2 |
+| Hold at SS and FF | >= 0 | bank +2.0 ps at FF; top -14.9 ps at FF (127 endpoints, source inputs into port registers); flat -26.7 ps at FF at a source input, -6.7 ps from bank 7's outputs | R4; T2 |
+| Egress throughput | >= 995 beats per 1,000 cycles | 1,000 | bench `workload` |
+| Ingress throughput | >= 7,960 beats per 1,000 cycles | 8,000 | bench `workload` |
+| Source port to SRAM write | 5 cycles at every bank | 5 from every source to all eight banks | latency report on T2 |
+| Bank output to egress port | at most 4 cycles | 4 from every bank | latency report on T2 |
+| Bank port budgets at all eight placements | 600 ps in, 25 ps min, 600 ps out | input max up to 654.9 ps (bank 5), output max up to 727.6 ps (bank 1), input min down to 10.1 ps (bank 6, scan inputs) | port_budgets on T2 |
+| Cells per bank | about 21,000 | 25,016 at four lanes (15,039 at two) | R4 |
+| Cells at the top | about 13,000 | 19,064 after synthesis; 33,091 routed, of which 6,252 hold buffers | T2 |
+| SLVT share | at most 35% per level | bank 13.8%, top 18.5% of the final cells | slvt_share on R4 and T2 |
+| DRC, LVS, routing | clean | bank and top: 0 markers beyond a stock block's, LVS clean, 0 router violations | R4; T2 |
+| Slew, capacitance | Liberty limits | bank clean; top 565 pins over at SS, nearly all bank inputs of row C against the views' 200 ps (worst 798 ps) | R4; T2 |
+| Clock slew at the clock pins | 60 ps at TT | bank pass; top pass | R4; T2 |
+| Power on the workload | | bank 38.4 mW; top 341 mW with the eight banks (IR solver's total) | R4; T2 |
+| Bank outline | 3:2 at 54% | 126.056 x 84.941 um (10,707 um2 of die) | R4 |
+| Top outline | L in a 4:3 box, notch 40% x 45% | 536.382 x 402.300 um, notch empty on every layer | T2 |
+| Coverage | 90% of lines and branches | 100% and 100% at both levels | coverage at 6f1e688 |
+| Mutants | 26 of 30, and 14 of 20 in control | top 30 of 30 and 15 of 20 (seed 2); bank 30 of 30 and 16 of 20 (seed 2) | mutants at 6f1e688 |
+| Static IR drop | bank 1.0%, top 2.0% per rail, 3% summed | bank 0.56%; top's own cells VDD 1.26%, VSS 1.25% (T1: 9.35% on VSS); sign-off reads VDD 2.75% and VSS 2.59% at the single terminal it gives each bank (a `tool:` row) | R4; T2 |
+| Scan shift through every chain | every chain | 4 bank chains, 9 top chains (38,293 scan flops) | scan_shift on R4 and T2 |
+| Flat timing across both levels | met, extracted parasitics | setup at SS -21.2 ps, hold at FF -26.7 ps (see above) | flat_timing on T2 |
 
 ## Tools
 
@@ -51,25 +55,31 @@ The project needs these tools on the machine, as installed there:
 
 ## Use
 
-The test command is `make ci`, which `.ci/run` calls. It runs
+The test command is `make ci`, which `.ci/run` calls. It runs, side by side,
 
-- `signoff run signoff/cre_bank.toml --only lock,design,bench` and the same for `cre_top`,
+- `signoff run signoff/NAME.toml --only lock,design,bench` for both levels,
 - coverage at both levels and the mutants of the top's bench,
-- the flow of both levels through placement (`make bank-place top-place`),
-- `signoff run --early` on both placed databases,
-- the floorplan and scan check (`flow/check_floorplan.py`) on both placed
-  levels, and the four-state simulation.
+- the flow of both levels through placement, `signoff run --early` on both
+  placed databases, the floorplan and scan check (`flow/check_floorplan.py`)
+  and the four-state simulation.
 
-`make signoff` builds both levels to GDS (about three hours on eight threads,
-most of it the top's detailed routing), then runs `signoff run` on the bank and
-the top and the project's own checks: the sum of both levels' IR drop
-(`ir-sum`), the hand-off views (`handoff`), flat timing (`flat-timing`), the
-latency report (`latency-report`), the scan shift simulation (`scan-shift`),
-the SLVT share and the four-state simulation. Each of these is also a target
-of its own, as is `make ir-peak` (the bank's drop in the bench window with the
-most SRAM activity). Other targets: `make bench`, `make coverage`,
-`make mutants`, `make model` (the two rumur models, in under four minutes),
-`make vectors`, and the flow stages in `flow/flow.mk`.
+It passed in 26 minutes on a clean clone of commit 2aa1a6e while a sign-off run
+used ten threads of the machine.
+
+`make signoff` builds both levels to GDS (about an hour and a half on eight
+threads for the top, most of it global and detailed routing), then runs
+`signoff run` on the bank and the top and the project's own checks: the sum of
+both levels' IR drop (`ir-sum`), the top's drop at its own cells
+(`ir-top-cells`), flat timing (`flat-timing`), the latency report
+(`latency-report`), the bank port budgets at all eight placements
+(`port-budgets`), clock arrival per level (`clock-report`), the scan shift
+simulation (`scan-shift`), the SLVT share, the four-state simulation and the
+hand-off package (`handoff`, built from the databases that sign-off read, with
+a manifest of every file). Each of these is also a target of its own, as are
+`make ir-peak` (the bank's drop in the bench window with the most SRAM
+activity) and `make pin-order` (`doc/pins/`, generated). Other targets:
+`make bench`, `make coverage`, `make mutants`, `make model`, `make vectors`,
+and the flow stages in `flow/flow.mk`.
 
 ## Layout
 
@@ -83,50 +93,61 @@ most SRAM activity). Other targets: `make bench`, `make coverage`,
 | `constraints/` | SDC of each level, with the mode from `SIGNOFF_MODE` |
 | `flow/` | ORFS configurations and the project's hook scripts |
 | `signoff/` | sign-off configurations and the specification's limits |
-| `runs/` | the run table, run records and layout pictures |
+| `runs/` | the run table, run records, layout pictures and short excerpts of the own checks' results (`runs/reports/`) |
 
 ## Status
 
 Closed:
 
-- Specification, interface specification, integration notes and the review
-  table (`doc/`), the reference model and the two rumur models.
-- RTL of both levels at full size (four lanes), frozen as of commit 4954fa1.
-  The bench has twelve runs at each level, all passing, with the throughput
-  goals met, 100% line and branch coverage at both levels and the mutant bars
-  met. CI runs the bench, coverage and mutants.
-- `cre_bank`: `SIGNOFF PASS` on its routed layout (R4), figures in
-  `runs/signoff.csv`.
-- `cre_top` through the clock tree, global and detailed routing (no overflow,
-  no router marker after the repair along the notch edge), fill and GDS, and
-  through one full `signoff run` (T1).
-- The project's own checks on the routed levels: scan shift through all 13
-  chains, the latency report (five stages at every bank, four to the egress),
-  SLVT share, the four-state simulation, and the floorplan and scan check.
-- `make signoff` rebuilds both levels to GDS and runs `signoff` and the own
-  checks; `make handoff` collects GDS, LEF, Liberty per corner, netlist, SPEF
-  and SDC of each level. The T1 figures come from its stages run one at a
-  time; `make signoff` has not yet run from a clean checkout in one go.
+- Specification, interface specification (with the bank port budgets and
+  their measured figures), integration notes and the review table (`doc/`),
+  the reference model and the two rumur models.
+- RTL of both levels at full size (four lanes), frozen as of commit 4954fa1;
+  since then only assertion qualifiers changed, each for a failing gate-level
+  run. The bench has twelve runs at each level, all passing, with the
+  throughput goals met, 100% line and branch coverage and the mutant bars met.
+- `cre_bank`: `SIGNOFF PASS` on its routed layout (R4, sign-off at 6f1e688).
+- `cre_top` (T2): DRC, LVS, routing, placement, grid, parasitics, corners,
+  structure, equivalence, crossings, constraints, bench, coverage and mutants
+  pass. The register check and the gate-level run pass as well (the first in
+  the full run; the second after commit 8f70de1, by `--only gatesim`), and the
+  clock slew check passes; in the full run these three show as failed only
+  because their rows still stood in `signoff/pending`.
+- Flat timing at the bank edges: the farthest bank now meets setup with
+  +145.2 ps (bank 6) where T1 missed by 112.6 ps, with R2 placed where its
+  farthest bank pin is nearest (219 um for every source).
+- Own checks on the routed levels: scan shift through all 13 chains, the
+  latency report, the SLVT share, the four-state simulation and the floorplan
+  check pass.
 
 Open (each miss with its figure and cause is in `signoff/pending`):
 
-- Top timing: setup at SS misses by 24.7 ps and hold at FF by 2.6 ps (two endpoints each), 300 pins exceed the slew limit and three clock pins the clock slew limit. Flat timing misses setup by 112.6 ps from R2 to
-  the write registers of bank 6. The placer put each source's R2 registers
-  beside its port (sources 4 to 7 in the southeast corner) rather than at the
-  rows' centre, so bank 6 is about 670 um of wire from them. Flat hold at FF
-  misses by 8.9 ps inside bank 7, against the bank's own margin of 2.0 ps.
-- Top gate-level simulation: the bank's own slot-hazard assertions fire in the
-  first cycle of every random start; the qualification already in the top's
-  units is not yet in the bank, and the change needs a new bank run.
-- Top RTL-to-netlist register check: 348 register next states differ, with
-  registers of `u_align`, `u_xbar`, `u_egress` and `u_apb` unmatched after
-  flat synthesis. The cause has not been traced.
-- Top IR drop: VSS 9.35% at the clock root buffer at the band's top edge, a local weakness of the VSS rails not yet traced. VDD reads 2.76% at bank 0, where `signoff` takes each bank's whole current at one point in its middle; the top's own cells see 1.16% (`checks/ir_top_cells.py`).
+- Top timing: setup at SS misses by 21.2 ps and hold at FF by 14.9 ps. Both
+  come from the clock tree: the port registers stand in columns at the die's
+  edges, and their leaves arrive up to 90 ps after the mean, so source inputs
+  (minimum input delay 0 from the mean) need hold buffers (6,252 in all) and
+  paths from the port registers lose setup.
+- Top slew: 565 pins over their limit at SS, nearly all bank inputs of row C
+  against the 200 ps at which the bank views are taken. A repair on the routed
+  database was tried and its incremental global route did not end in 30
+  minutes (record T2); the repair belongs before detailed routing.
+- Flat timing misses hold at FF by 26.7 ps (source inputs) and by 6.7 ps from
+  bank 7's outputs; the port budget check fails at seven of eight placements,
+  where the banks' clock arrivals spread over 131 ps at SS (bank 6 latest).
+- IR drop: sign-off takes each bank's whole current at one M1 terminal in
+  the bank's middle, where the layout has no top-level M1, and reads VDD
+  2.75% and VSS 2.59% there. The row in `signoff/pending` starts with `tool:`;
+  the top's drop at its own cells (`checks/ir_top_cells.py`, 1.26% and 1.25%)
+  summed with the bank's own (`checks/ir_drop_sum.py`) stands in. T1's VSS
+  hotspot (9.35%) is gone with the rows that lay past the straps' ends.
 - The grids with one bank at full activity: only the bank was run (0.73%).
-- Seed-2 mutant survivors (six at the top, listed in `runs/records/c1-coverage-and-mutants.rst`)
-  have no test; each needs a look inside the design, an illegal stimulus or
-  about 4e9 cycles.
+- The bank's full sign-off predates the SRAM model's time-0 exemption and the
+  read sequencer's assertion qualifier (both bench-side or assertion-only);
+  the next run of `make signoff` repeats it.
+- `make signoff` has not run from a clean checkout in one go; the T2 figures
+  come from its stages run one at a time.
 
-The cell counts exceed the plan's estimates (25,016 per bank against about
-21,000, 19,166 at the top against about 13,000). The specification's locked
-limits allow 42,000 and 26,000 cells, so the size check passes.
+The cell counts exceed the requirements' estimates (25,016 per bank against
+about 21,000, 19,064 at the top against about 13,000); the specification's
+Size section says where the cells are. The locked limits allow 42,000 and
+26,000 cells, so the size check passes.
