@@ -14,8 +14,8 @@ L-shaped top (`cre_top`).
 `cre_bank` is signed off: its full `signoff run` ends in `SIGNOFF PASS` (run
 R4's layout, sign-off at commit 6f1e688, figures in `runs/signoff.csv`). Two
 bench and assertion changes came after that run (commits 11f44e0 and
-8f70de1); the bank's gate-level runs with the second pass, but the bank's full
-run has not been repeated on them. The top is not signed off. Its second full
+8f70de1); the bank's gate-level runs pass on both (`--only gatesim`, 24 of
+24), but the bank's full run has not been repeated on them. The top is not signed off. Its second full
 pass (run T2, flow of commit f779737, sign-off at commit 11f44e0) ends in
 `SIGNOFF FAIL`, with its misses listed in `signoff/pending`. The RTL is frozen
 as of commit 4954fa1. Each figure names its run (records in `runs/`).
