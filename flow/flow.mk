@@ -167,7 +167,8 @@ $(TOP_BUILD)/floorplan.sum: $(TOP_BUILD)/synth.done FORCE
 	@python3 flow/stamp.py $@ $(TOP_RESULTS)/1_2_yosys.v $(FLOW_COMMON) flow/cre_top/config.mk \
 		constraints/cre_top.sdc flow/scripts/top_floorplan.tcl flow/scripts/scan_replace.tcl \
 		flow/scripts/top_pdn.tcl flow/scripts/top_post_pdn.tcl flow/top_outline.py $(BANK_VIEWS)/cre_bank.lef $(BANK_VIEWS)/cre_bank_slow.lib \
-		$(BANK_VIEWS)/cre_bank_fast.lib $(FLOW_SETTINGS)
+		$(BANK_VIEWS)/cre_bank_fast.lib $(BANK_VIEWS)/cre_bank_slow_budget.lib \
+		$(BANK_VIEWS)/cre_bank_fast_budget.lib $(FLOW_SETTINGS)
 
 $(TOP_BUILD)/floorplan.done: $(TOP_BUILD)/floorplan.sum
 	$(call orfs,cre_top,do-floorplan)
@@ -186,7 +187,8 @@ $(TOP_BUILD)/place.done: $(TOP_BUILD)/place.sum
 # Top clock tree, balanced to each bank's insertion delay, then repair
 $(TOP_BUILD)/cts.sum: $(TOP_BUILD)/place.done FORCE
 	@python3 flow/stamp.py $@ $(TOP_BUILD)/place.sum $(FLOW_COMMON) flow/cre_top/config.mk \
-		flow/scripts/top_pre_cts.tcl flow/scripts/top_post_cts.tcl flow/scripts/post_cts.tcl $(FLOW_SETTINGS)
+		flow/scripts/top_pre_cts.tcl flow/scripts/top_post_cts.tcl flow/scripts/top_bank_clock.tcl \
+		flow/scripts/post_cts.tcl $(BANK_VIEWS)/cre_bank_clk_slow.txt $(BANK_VIEWS)/cre_bank_clk_fast.txt $(FLOW_SETTINGS)
 
 $(TOP_BUILD)/cts.done: $(TOP_BUILD)/cts.sum
 	$(call orfs,cre_top,do-cts)

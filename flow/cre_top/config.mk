@@ -16,8 +16,12 @@ export CRE_SDC = $(SDC_FILE)
 BANK_VIEWS ?= $(CRE_ROOT)/build/flow/cre_bank/views
 export ADDITIONAL_LEFS = $(BANK_VIEWS)/cre_bank.lef
 export ADDITIONAL_LIBS = $(BANK_VIEWS)/cre_bank_slow.lib
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(BANK_VIEWS)/cre_bank_slow.lib
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(BANK_VIEWS)/cre_bank_fast.lib
+# The flow times the banks by their budget views, whose checks and output
+# delays are raised to what the port budgets leave the top, so that repair
+# closes the top against the budgets (flow/scripts/write_views.tcl).
+# Sign-off reads the true views.
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(BANK_VIEWS)/cre_bank_slow_budget.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(BANK_VIEWS)/cre_bank_fast_budget.lib
 
 # Floorplan
 # The L follows from the bank's size and the crossbar band's height: a 4:3
@@ -58,6 +62,16 @@ export POST_GLOBAL_PLACE_TCL = $(CRE_SCRIPTS)/top_post_gpl.tcl
 # route's estimate on the bank's long nets, and the top's nets are longer.
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
+# Margins of the repair after the tree and after global routing, from run
+# T2: its global route read setup +1.0 ps and hold +9.9 ps (at a 10 ps hold
+# margin), and sign-off on the routed layout -21.2 ps and -14.9 ps, so the
+# routed result came out 22 ps worse in setup and 25 ps in hold. Most of
+# that hold loss was on source inputs into port registers whose leaves came
+# 90 ps after the mean; with the leaves balanced (top_bank_clock.tcl) and
+# every bank input now repaired to the port budget's 25 ps, a hold margin of
+# 25 ps ran the repair out of buffers after 7,954, so it is 15.
+export SETUP_SLACK_MARGIN = 20
+export HOLD_SLACK_MARGIN = 15
 
 # Clock tree
 # The tree builder reads each bank's insertion delay from its view and

@@ -3,10 +3,12 @@
 # One corner a session, as for the bank's views: with several loaded, every
 # view gets the slow corner's clock-to-output.
 set corner $::env(VIEW_CORNER)
+# The banks by their true views, not the flow's budget views.
+set bank_views [file dirname [lindex $::env(ADDITIONAL_LEFS) 0]]
 switch $corner {
-  slow    { set libraries $::env(SLOW_LIB_FILES) }
-  fast    { set libraries $::env(FAST_LIB_FILES) }
-  typical { set libraries [concat $::env(TC_NLDM_LIB_FILES) $::env(BANK_VIEWS)/cre_bank_typical.lib] }
+  slow    { set libraries [concat $::env(WC_NLDM_LIB_FILES) $bank_views/cre_bank_slow.lib] }
+  fast    { set libraries [concat $::env(BC_NLDM_LIB_FILES) $bank_views/cre_bank_fast.lib] }
+  typical { set libraries [concat $::env(TC_NLDM_LIB_FILES) $bank_views/cre_bank_typical.lib] }
   default { error "top_views: unknown corner $corner" }
 }
 foreach library $libraries {
