@@ -529,6 +529,31 @@ bank's insertion delay, so that the registers on both sides of a bank pin
 see the same clock within the budget. Each bank's tree is built once, in the
 bank.
 
+The top's tree is built in three steps (``flow/scripts/top_bank_clock.tcl``):
+
+- The tree builder makes the tree of the top's own registers only, from the
+  ``clk`` pin on the notch edge, with buffers every 60 um, leaf clusters of
+  at most 20 registers within 40 um, and wires estimated on M5 (19 ohm/um
+  against the platform's 51).
+- Every leaf buffer whose registers are clocked before the 90th percentile of
+  the leaves gets small buffers (BUFx4f) ahead of it, so that the early side
+  of the spread closes up. The late side comes from the tree's long
+  level-four nets, which this step does not shorten.
+- From the first branch point of that tree, a tree of our own runs to the
+  eight banks: a trunk buffered every 55 um (BUFx12f) to a hub in the band
+  at the middle column of bank pins, a tap at each column, and a buffer just
+  outside each bank's pin edge; the branches to row C cross row B on M7 from
+  a buffer at the band's top edge. Each bank's ``clk`` pin is then padded to
+  the top's mean register arrival less the bank's mean insertion, which the
+  bank's views record, and where a branch is longer than that allows, the
+  top's registers get buffers just after the branch point instead.
+
+The bank's port budgets are also written into a copy of each view that the
+top's flow repairs against (``cre_bank_CORNER_budget.lib``): each input's
+setup and hold checks, and at the slow corner each output's delay from
+``clk``, are raised to what the budgets leave the top. Sign-off, flat timing
+and the hand-off read the true views.
+
 The bank has three kinds of clock gate, all behind ``cre_clock_gate``:
 
 - Each SRAM has a gate for its ``wclk``, enabled by R4's write enable, so the

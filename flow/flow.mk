@@ -197,7 +197,7 @@ $(TOP_BUILD)/cts.done: $(TOP_BUILD)/cts.sum
 # Top global route; it stops on overflow
 $(TOP_BUILD)/grt.sum: $(TOP_BUILD)/cts.done FORCE
 	@python3 flow/stamp.py $@ $(TOP_BUILD)/cts.sum $(FLOW_COMMON) flow/cre_top/config.mk \
-		flow/scripts/top_pre_grt.tcl flow/scripts/top_post_grt.tcl $(FLOW_SETTINGS)
+		flow/scripts/top_pre_grt.tcl flow/scripts/top_post_grt.tcl flow/scripts/top_slew_repair.tcl $(FLOW_SETTINGS)
 
 $(TOP_BUILD)/grt.done: $(TOP_BUILD)/grt.sum
 	$(call orfs,cre_top,do-5_1_grt)

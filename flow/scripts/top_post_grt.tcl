@@ -1,7 +1,9 @@
 # Top timing after global routing, for the gate ahead of detailed routing
 
-# Timing repair on the global route's parasitics, with M8 still in the
-# global router's range
+# Slew and load of the nets that the global route made long, then timing
+# repair on the global route's parasitics, with M8 still in the global
+# router's range
+source [file join [file dirname [info script]] top_slew_repair.tcl]
 estimate_parasitics -global_routing
 repair_timing_helper
 global_route -start_incremental

@@ -1,0 +1,51 @@
+# Slew and load repair of the nets that break a limit on the global route
+#
+# Sourced from top_post_grt.tcl. Repair at placement and after the tree
+# works on Steiner estimates, but global routing takes many nets from the
+# band into row C round by the channels on M2 to M5 instead of over row B on
+# M7: in run T2 a net 101 um long took 296 um of wire and reached its bank
+# pin with 798 ps of slew. The stage's own repair on global-route parasitics
+# legalised after each buffer it placed and had not finished after 25
+# minutes. Here only the nets over a limit on the global route are
+# repaired, with every other net held, by buffering their Steiner trees at
+# a short maximum wire length; they are then routed again incrementally.
+# Each round shortens the length, since the routes between the new buffers
+# can detour too.
+
+proc slew_repair_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set nets {}
+  set pins 0
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} continue
+    incr pins
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      error "top_slew_repair: cannot find the pin $name of a violation"
+    }
+    set net [get_nets -of_objects $pin]
+    if {$net ne ""} { dict set nets [get_full_name $net] 1 }
+  }
+  return [list $pins [dict keys $nets]]
+}
+
+set_dont_use $::env(DONT_USE_CELLS)
+foreach length {50 30 20} {
+  estimate_parasitics -global_routing
+  lassign [slew_repair_violators] pins nets
+  puts "top_slew_repair: $pins pins on [llength $nets] nets over a slew or load limit on the global route"
+  if {[llength $nets] == 0} break
+  set_dont_touch [get_nets *]
+  foreach net $nets { unset_dont_touch [get_nets $net] }
+  estimate_parasitics -placement
+  global_route -start_incremental
+  repair_design -max_wire_length $length -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+  unset_dont_touch [get_nets *]
+  detailed_placement
+  global_route -end_incremental
+}
+estimate_parasitics -global_routing
+lassign [slew_repair_violators] pins nets
+puts "top_slew_repair: $pins pins on [llength $nets] nets left over a limit"
