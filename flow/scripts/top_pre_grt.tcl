@@ -4,9 +4,12 @@
 # below it is blocked there and no layer above it is in range. With M7 the top
 # layer and the banks' M6 obstruction under it, no net could cross a bank,
 # though M7 over the banks is free. M8 joins the range with no capacity, so
-# M7 counts over the banks and no guide uses M8. top_post_grt.tcl sets the
-# range back to M7 for detailed routing.
-set_routing_layers -signal M2-M8 -clock M4-M7
+# M7 counts over the banks and no guide uses M8. The clock's range gets M8
+# too: the branches of the banks' tree to row C cross row B, and with M7 the
+# clock's top layer they found no way over it and overflowed the channels
+# (run T3's first global route). top_post_grt.tcl sets both ranges back to
+# M7 for detailed routing.
+set_routing_layers -signal M2-M8 -clock M4-M8
 set_global_routing_layer_adjustment M8 1.0
 
 # M7 is the only layer over the banks, and the broadcast nets to row C cross
