@@ -28,3 +28,21 @@ set_global_routing_layer_adjustment M7 0.0
 # placement and after the tree, and what remains after routing goes to the
 # routed database's ECO stage.
 set ::env(SKIP_INCREMENTAL_REPAIR) 1
+
+# The nets into the banks' clk pins come from insert_buffer on the tree's
+# root net and carry its non-default rule (double spacing). The global router
+# cannot give that rule the way into a bank's pin, whose gcells have no
+# capacity, and counted 200 of usage there: run T3's global route did not
+# converge in 30 iterations. The last segment into each pin keeps the
+# default rule.
+set cleared 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ne "cre_bank"} continue
+  set net [[$inst findITerm clk] getNet]
+  if {$net ne "NULL" && [$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr cleared
+  }
+}
+puts "top_pre_grt: default rule on $cleared nets into the banks' clk pins"
+
