@@ -313,3 +313,11 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   cbt_bank_report "pass $pass, $added buffers"
 }
 cbt_bank_report "banks' clk pins against the goal, final"
+
+# The branch nets come from insert_buffer on the root net and carry its
+# non-default rule (double spacing), which the way into a bank's pin cannot
+# keep: the last segment into each pin gets the default rule.
+dict for {bank inst} $banks {
+  set net [[$inst findITerm clk] getNet]
+  if {[$net getNonDefaultRule] ne "NULL"} { $net setNonDefaultRule NULL }
+}

@@ -254,3 +254,21 @@ foreach {row members_of_row} {0 {0 1 2} 1 {3 4 5} 2 {6 7}} {
   puts [format "top_register_place: E1 of row %d at (%.1f, %.1f), farthest bank pin %.1f um" $row $x $y $distance]
   place_group e1_row$row [dict get $register_groups e1_row$row] $x $y $y_low $y_high
 }
+
+# The idle flag takes every bank's ctl_busy through an OR in the cycle it
+# leaves the bank, against the 600 ps output budget. The placer had put it
+# in the east region at (418.9, 100.7) beside the register block, and the
+# path from bank 6 took 723 ps on the top's side (run T3's first global
+# route against the budget views). It stands in the band where the farthest
+# ctl_busy pin is nearest; its other terms come from registers.
+set idle {}
+foreach inst [$block getInsts] {
+  if {[string match {u_regs.idle$*} [$inst getName]]} { lappend idle $inst }
+}
+if {[llength $idle] != 1} {
+  error "top_register_place: expected one idle flag register, found [llength $idle]"
+}
+set points [bank_pins $banks ctl_busy]
+lassign [minimax_point $points $row_left $row_right $band_low $band_high] x y distance
+puts [format "top_register_place: idle flag at (%.1f, %.1f), farthest ctl_busy pin %.1f um" $x $y $distance]
+place_group idle $idle $x $y $band_low $band_high
