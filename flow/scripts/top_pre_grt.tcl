@@ -29,20 +29,18 @@ set_global_routing_layer_adjustment M7 0.0
 # routed database's ECO stage.
 set ::env(SKIP_INCREMENTAL_REPAIR) 1
 
-# The nets into the banks' clk pins come from insert_buffer on the tree's
-# root net and carry its non-default rule (double spacing). The global router
-# cannot give that rule the way into a bank's pin, whose gcells have no
-# capacity, and counted 200 of usage there: run T3's global route did not
-# converge in 30 iterations. The last segment into each pin keeps the
-# default rule.
+# The nets of the banks' clock tree (top_bank_clock.tcl) come from
+# insert_buffer on the tree's root net and carry its non-default rule
+# (double spacing). The global router cannot give that rule the way into a
+# bank's pin, whose gcells have no capacity, nor the way over row B to row
+# C, and counted 200 of usage for one such net: run T3's global routes did
+# not converge in 30 iterations. The banks' tree keeps the default rule.
 set cleared 0
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] getName] ne "cre_bank"} continue
-  set net [[$inst findITerm clk] getNet]
-  if {$net ne "NULL" && [$net getNonDefaultRule] ne "NULL"} {
+foreach net [[ord::get_db_block] getNets] {
+  if {![string match u_bank*_clk* [$net getName]] && ![string match bank_clk_* [$net getName]]} continue
+  if {[$net getNonDefaultRule] ne "NULL"} {
     $net setNonDefaultRule NULL
     incr cleared
   }
 }
-puts "top_pre_grt: default rule on $cleared nets into the banks' clk pins"
-
+puts "top_pre_grt: default rule on $cleared nets of the banks' clock tree"
