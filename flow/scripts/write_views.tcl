@@ -142,12 +142,22 @@ proc raise_values {line floor} {
   }
   return "$head[join $numbers ,]$tail"
 }
+# Scan pins switch at speed only in shift, at 5 ns, where the budgets leave
+# more than 4 ns: their setup checks and delays stay true. Their hold checks
+# are raised, since hold does not depend on the period. With the scan
+# outputs' delays raised, the top's repair could neither meet hold at FF
+# nor add delay at SS on the scan path out of a bank (run T3's global route).
 set raised 0
 set budget_lines {}
 set type {}
 set table {}
+set pin {}
 foreach line $limited {
+  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {}
   if {[regexp {^\s*timing_type\s*:\s*(\S+);} $line -> type]} {}
+  if {[string match scan_* $pin] || $pin eq "test_mode"} {
+    if {$type ne "hold_rising"} { set type {} }
+  }
   if {[regexp {^\s*timing\(\)\s*\{} $line]} { set type {} }
   if {[regexp {^\s*(\w+)\([^)]*\)\s*\{} $line -> table]} {}
   if {[string match "*values(*" $line] && [info exists floor($type)]} {
