@@ -142,6 +142,36 @@ the RTL and flow the run was made from.
      - 0
      - 4,277
      - f779737
+   * - R5
+     - cre_bank
+     - GDS, full sign-off
+     - +156.7
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 4,077
+     - 2a8bd33
+   * - T3
+     - cre_top
+     - clock tree and repair
+     - -124.6 (``u_regs.idle``, with the 20 ps margin, budget views)
+     - -124.6
+     - +15.0 (6,342 buffers)
+     - not routed
+     - not routed
+     - not measured
+     - 98a6d8f
+   * - T3
+     - cre_top
+     - global route and repair; stopped at the route gate
+     - -529.1
+     - -3,065.2
+     - +15.0 (737 more buffers)
+     - 0
+     - not routed
+     - not measured
+     - 98a6d8f
 
 Records of these runs are in ``runs/records/``. Layout pictures are in
 ``runs/pictures/`` (blue cells, dark blue flops, grey SRAMs, green banks,

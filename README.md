@@ -11,19 +11,22 @@ L-shaped top (`cre_top`).
 
 ## Targets and results
 
-`cre_bank` is signed off: its full `signoff run` ends in `SIGNOFF PASS` (run
-R4's layout, sign-off at commit 6f1e688, figures in `runs/signoff.csv`). Two
-bench and assertion changes came after that run (commits 11f44e0 and
-8f70de1); the bank's gate-level runs pass on both (`--only gatesim`, 24 of
-24), but the bank's full run has not been repeated on them. The top is not signed off. Its second full
-pass (run T2, flow of commit f779737, sign-off at commit 11f44e0) ends in
-`SIGNOFF FAIL`, with its misses listed in `signoff/pending`. The RTL is frozen
-as of commit 4954fa1. Each figure names its run (records in `runs/`).
+`cre_bank` is signed off: its full `signoff run` ends in `SIGNOFF PASS` on
+its re-flowed layout (run R5, bank flow and sign-off at commit 2a8bd33, with
+the current RTL and bench; figures in `runs/signoff.csv`). The top is not
+signed off. Its latest routed layout is run T2 (flow of commit f779737,
+sign-off at commit 11f44e0), which ends in `SIGNOFF FAIL` with its misses
+listed in `signoff/pending`. Run T3 (flow of commit 98a6d8f) rebuilt the top's
+clock tree, repaired against the bank's port budgets and repaired slew at
+global route, and stopped at the route gate with setup at -529.1 ps (record
+T3), so at this commit `make top-route` stops there and the T2 figures below
+are not those of this commit's flow. The RTL is frozen as of commit 4954fa1.
+Each figure names its run (records in `runs/`).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at SS, `func` | 1.0 GHz, WNS >= 0 | bank +134.8 ps; top -21.2 ps (21 endpoints, port register to `accepted` in source port 1); flat -21.2 ps on the same path, +114.9 ps at the worst bank edge | R4; T2 |
-| Hold at SS and FF | >= 0 | bank +2.0 ps at FF; top -14.9 ps at FF (127 endpoints, source inputs into port registers); flat -26.7 ps at FF at a source input, -6.7 ps from bank 7's outputs | R4; T2 |
+| Core clock, setup at SS, `func` | 1.0 GHz, WNS >= 0 | bank +156.7 ps; top -21.2 ps (21 endpoints, port register to `accepted` in source port 1); flat -21.2 ps on the same path, +114.9 ps at the worst bank edge | R5; T2 |
+| Hold at SS and FF | >= 0 | bank +5.9 ps at FF; top -14.9 ps at FF (127 endpoints, source inputs into port registers); flat -26.7 ps at FF at a source input, -6.7 ps from bank 7's outputs | R5; T2 |
 | Egress throughput | >= 995 beats per 1,000 cycles | 1,000 | bench `workload` |
 | Ingress throughput | >= 7,960 beats per 1,000 cycles | 8,000 | bench `workload` |
 | Source port to SRAM write | 5 cycles at every bank | 5 from every source to all eight banks | latency report on T2 |
@@ -32,17 +35,19 @@ as of commit 4954fa1. Each figure names its run (records in `runs/`).
 | Cells per bank | about 21,000 | 25,016 at four lanes (15,039 at two) | R4 |
 | Cells at the top | about 13,000 | 19,064 after synthesis; 33,091 routed, of which 6,252 hold buffers | T2 |
 | SLVT share | at most 35% per level | bank 13.8%, top 18.5% of the final cells | slvt_share on R4 and T2 |
-| DRC, LVS, routing | clean | bank and top: 0 markers beyond a stock block's, LVS clean, 0 router violations | R4; T2 |
-| Slew, capacitance | Liberty limits | bank clean; top 565 pins over at SS, nearly all bank inputs of row C against the views' 200 ps (worst 798 ps) | R4; T2 |
-| Clock slew at the clock pins | 60 ps at TT | bank pass; top pass | R4; T2 |
-| Power on the workload | | bank 38.4 mW; top 341 mW with the eight banks (IR solver's total) | R4; T2 |
+| DRC, LVS, routing | clean | bank and top: 0 markers beyond a stock block's, LVS clean, 0 router violations | R5; T2 |
+| Slew, capacitance | Liberty limits | bank clean; top 565 pins over at SS, nearly all bank inputs of row C against the views' 200 ps (worst 798 ps); T3's repair at global route took 274 nets over a limit to 1 | R5; T2; T3 |
+| Clock slew at the clock pins | 60 ps at TT | bank pass; top pass | R5; T2 |
+| Power on the workload | | bank 38.4 mW; top 341 mW with the eight banks (IR solver's total) | R5; T2 |
 | Bank outline | 3:2 at 54% | 126.056 x 84.941 um (10,707 um2 of die) | R4 |
 | Top outline | L in a 4:3 box, notch 40% x 45% | 536.382 x 402.300 um, notch empty on every layer | T2 |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | coverage at 6f1e688 |
 | Mutants | 26 of 30, and 14 of 20 in control | top 30 of 30 and 15 of 20 (seed 2); bank 30 of 30 and 16 of 20 (seed 2) | mutants at 6f1e688 |
-| Static IR drop | bank 1.0%, top 2.0% per rail, 3% summed | bank 0.56%; top's own cells VDD 1.26%, VSS 1.25% (T1: 9.35% on VSS); sign-off reads VDD 2.75% and VSS 2.59% at the single terminal it gives each bank (a `tool:` row) | R4; T2 |
+| Static IR drop | bank 1.0%, top 2.0% per rail, 3% summed | bank 0.63% (R4: 0.56%); top's own cells VDD 1.26%, VSS 1.25% (T1: 9.35% on VSS); sign-off reads VDD 2.75% and VSS 2.59% at the single terminal it gives each bank (a `tool:` row; the same with signoff 1.6d) | R5; T2 |
 | Scan shift through every chain | every chain | 4 bank chains, 9 top chains (38,293 scan flops) | scan_shift on R4 and T2 |
 | Flat timing across both levels | met, extracted parasitics | setup at SS -21.2 ps, hold at FF -26.7 ps (see above) | flat_timing on T2 |
+| Banks' clk pins against the top's mean arrival less the bank's insertion | within the port budgets | T2 routed: pins spread over 129 ps at SS; T3 after the tree, placement parasitics: -8.1 to +5.8 ps at SS, -0.8 to +18.5 ps at FF | clock_report on T2; record T3 |
+| Spread of the top's leaf buffers | | T3 after the tree, placement parasitics: 348.1 to 449.4 ps before padding, 403.0 to 448.5 ps after | record T3 |
 
 ## Tools
 
@@ -106,7 +111,10 @@ Closed:
   since then only assertion qualifiers changed, each for a failing gate-level
   run. The bench has twelve runs at each level, all passing, with the
   throughput goals met, 100% line and branch coverage and the mutant bars met.
-- `cre_bank`: `SIGNOFF PASS` on its routed layout (R4, sign-off at 6f1e688).
+- `cre_bank`: `SIGNOFF PASS` on its layout re-flowed with the current RTL
+  (R5, flow and sign-off at 2a8bd33, recorded in `runs/signoff.csv`). The
+  read sequencer's assertion qualifier had changed ABC's buffering, so the
+  bank was built again rather than judged on R4's layout.
 - `cre_top` (T2): DRC, LVS, routing, placement, grid, parasitics, corners,
   structure, equivalence, crossings, constraints, bench, coverage and mutants
   pass. The register check and the gate-level run pass as well (the first in
@@ -118,11 +126,23 @@ Closed:
   farthest bank pin is nearest (219 um for every source).
 - Own checks on the routed levels: scan shift through all 13 chains, the
   latency report, the SLVT share, the four-state simulation and the floorplan
-  check pass.
+  check pass (on R4 and T2).
+- The top's flow now builds the banks' clock tree itself
+  (`flow/scripts/top_bank_clock.tcl`), pads the early leaves, repairs against
+  budget views of the bank (`cre_bank_CORNER_budget.lib`, written by
+  `flow/scripts/write_views.tcl`), places the idle flag near the banks'
+  `ctl_busy` pins, and repairs slew on the global route's parasitics
+  (`flow/scripts/top_slew_repair.tcl`). Their figures after the tree and at
+  global route are in record T3; none has a routed layout yet.
 
 Open (each miss with its figure and cause is in `signoff/pending`):
 
-- Top timing: setup at SS misses by 21.2 ps and hold at FF by 14.9 ps. Both
+- The top's flow at this commit stops at the route gate: after the global
+  route, the hold repair spent 737 buffers, 650 iterations of them on one
+  scan input, and left setup at -529.1 ps at `u_bank6/wr_addr[4]` from
+  -102.0 ps (record T3). The top therefore has no layout from this commit's
+  flow, and its sign-off figures are T2's.
+- Top timing (T2): setup at SS misses by 21.2 ps and hold at FF by 14.9 ps. Both
   come from the clock tree: the port registers stand in columns at the die's
   edges, and their leaves arrive up to 90 ps after the mean, so source inputs
   (minimum input delay 0 from the mean) need hold buffers (6,252 in all) and
@@ -130,7 +150,8 @@ Open (each miss with its figure and cause is in `signoff/pending`):
 - Top slew: 565 pins over their limit at SS, nearly all bank inputs of row C
   against the 200 ps at which the bank views are taken. A repair on the routed
   database was tried and its incremental global route did not end in 30
-  minutes (record T2); the repair belongs before detailed routing.
+  minutes (record T2). The repair now runs at global route and took T3's
+  274 nets over a limit to 1 (record T3), but T3 has not been routed.
 - Flat timing misses hold at FF by 26.7 ps (source inputs) and by 6.7 ps from
   bank 7's outputs; the port budget check fails at seven of eight placements,
   where the banks' clock arrivals spread over 131 ps at SS (bank 6 latest).
@@ -139,13 +160,14 @@ Open (each miss with its figure and cause is in `signoff/pending`):
   2.75% and VSS 2.59% there. The row in `signoff/pending` starts with `tool:`;
   the top's drop at its own cells (`checks/ir_top_cells.py`, 1.26% and 1.25%)
   summed with the bank's own (`checks/ir_drop_sum.py`) stands in. T1's VSS
-  hotspot (9.35%) is gone with the rows that lay past the straps' ends.
+  hotspot (9.35%) is gone with the rows that lay past the straps' ends. The
+  row was tried again with signoff 1.6d on the T2 layout, with the same
+  terminals and figures. R5's bank reads 0.63%, so the sum stays under 3%.
 - The grids with one bank at full activity: only the bank was run (0.73%).
-- The bank's full sign-off predates the SRAM model's time-0 exemption and the
-  read sequencer's assertion qualifier (both bench-side or assertion-only);
-  the next run of `make signoff` repeats it.
 - `make signoff` has not run from a clean checkout in one go; the T2 figures
-  come from its stages run one at a time.
+  come from its stages run one at a time, and at this commit it would stop at
+  the top's route gate.
+- Release 1.0 is not made: the top is not signed off.
 
 The cell counts exceed the requirements' estimates (25,016 per bank against
 about 21,000, 19,064 at the top against about 13,000); the specification's
