@@ -2,11 +2,12 @@
 T3: the top's clock tree of our own, budget views and slew repair
 ==================================================================
 
-T3 takes the top through clock tree, global and detailed routing again with
-the fixes for T2's misses. The bank is the re-flowed R4 flow on the current
-RTL (its read sequencer's assertion qualifier changed ABC's buffering; bank
-sign-off passes, see the run table). Flow of commit 98a6d8f (global route) and the commits before it that this
-record names.
+T3 takes the top through the clock tree and global routing again with the
+fixes for T2's misses, and stopped at the route gate ahead of detailed
+routing. The bank is R5: R4's flow run again on the current RTL, whose read
+sequencer's assertion qualifier changed ABC's buffering; it passes
+sign-off (run table). Flow of commit 98a6d8f for the clock tree and global
+route, and the commits before it that this record names.
 
 Clock tree
 ==========
@@ -32,7 +33,7 @@ to 90 ps after the mean.
   is too long for that, the registers get buffers just after the branch
   point.
 
-Five CTS variants were compared first from T2's placement, on placement
+Seven CTS variants were compared first from T2's placement, on placement
 parasitics (``-balance_levels``, ``-sink_clustering_levels 2``, clusters of
 10 within 20 um, of 30 within 60 um, buffers every 30 um, BUFx24 in the list,
 ``-clustering_exponent 2``): every one left the top's registers spread over
@@ -48,14 +49,14 @@ spread is closed afterwards.
   top_bank_clock: leaf pass 2 added 107 buffers; leaves from 403.0 to 448.5 ps, mean of registers 419.7
   top_bank_clock: band from 85.48 to 135.54 um, tree root clkbuf_0_clk at (265.95, 158.49) drives clknet_0_clk
   top_bank_clock: banks' clk pins against the goal, before padding: slow goal 173.8 0 +203.4 1 +141.8 2 +200.9 3 +204.3 4 +142.9 5 +200.8 6 +251.2 7 +189.5
-    fast goal 123.8 0 +122.6 1 +80.3 2 +120.9 3 
+    fast goal 123.8 0 +122.6 1 +80.3 2 +120.9 3 +123.6 4 +81.5 5 +120.8 6 +157.1 7 +114.7
   top_bank_clock: the top's registers were 251.2 ps early for the latest bank: 14 buffers at their root
   top_bank_clock: pass 1, 39 buffers: slow goal 443.5 0 -11.1 1 -5.9 2 -12.9 3 -10.7 4 -5.6 5 -12.8 6 +2.9 7 -8.1
     fast goal 271.9 0 +3.6 1 -0.8 2 +2.3 3 +4.0 4 -0.3 5 +2.4 6 +18.5 7 +4.9
   top_bank_clock: pass 2, 4 buffers: slow goal 443.5 0 +5.3 1 -5.9 2 +3.6 3 +5.8 4 -5.6 5 +3.6 6 +2.9 7 -8.1
     fast goal 271.9 0 +13.0 1 -0.8 2 +11.7 3 +13.3 4 -0.3 5 +11.7 6 +18.5 7 +4.9
   top_bank_clock: banks' clk pins against the goal, final: slow goal 443.5 0 +5.3 1 -5.9 2 +3.6 3 +5.8 4 -5.6 5 +3.6 6 +2.9 7 -8.1
-    fast goal 271.9 0 +13.0 1 -0.8 2 +11.7 3 +13.3 4 -0.3 5 +11.7 6 +18.5
+    fast goal 271.9 0 +13.0 1 -0.8 2 +11.7 3 +13.3 4 -0.3 5 +11.7 6 +18.5 7 +4.9
 
 Budget views
 ============
