@@ -25,20 +25,29 @@ proc corner_spef {name corner} {
 }
 
 # Budgets from the bank's constraints
-# Every bank input and output shares one budget, counted from the mean clock
-# arrival at the bank's registers, so each kind must have exactly one value.
+# Every bank input shares one budget, counted from the mean clock arrival at
+# the bank's registers, and so does every output but those that the
+# constraints name with a budget of their own (set_output_delay on
+# [get_ports NAME]). Each kind must have exactly one shared value.
 proc read_budgets {path} {
   set handle [open [need_file $path]]
   set text [read $handle]
   close $handle
-  set budgets [dict create]
+  set budgets [dict create output_max_pins {}]
   foreach line [split $text "\n"] {
     set line [string trim $line]
     if {[regexp {^set_clock_uncertainty\s+-setup\s+([0-9.]+)} $line -> value]} {
       dict lappend budgets uncertainty $value
     }
-    if {[regexp {^set_(input|output)_delay\s.*-(max|min)\s+(-?[0-9.]+)} $line -> direction side value]} {
-      dict lappend budgets ${direction}_$side $value
+    if {[regexp {^set_(input|output)_delay\s.*-(max|min)\s+(-?[0-9.]+)\s+(.*)$} $line -> direction side value objects]} {
+      if {[regexp {^\[get_ports\s+([^\]\s]+)\]$} $objects -> port]} {
+        if {$direction ne "output" || $side ne "max"} { fail "$path: unsupported per-port budget: $line" }
+        dict set budgets output_max_pins $port $value
+      } elseif {[regexp {^\[all_(inputs|outputs)\M} $objects]} {
+        dict lappend budgets ${direction}_$side $value
+      } else {
+        fail "$path: unparsed budget line: $line"
+      }
     }
   }
   foreach key {uncertainty input_max input_min output_max} {
@@ -48,6 +57,15 @@ proc read_budgets {path} {
     dict set budgets $key [lindex $values 0]
   }
   return $budgets
+}
+
+# Output budget of a bank pin (its name without the instance)
+proc output_budget {budgets pin} {
+  set base [regsub {\[[0-9]+\]$} $pin {}]
+  foreach name [list $pin $base] {
+    if {[dict exists $budgets output_max_pins $name]} { return [dict get $budgets output_max_pins $name] }
+  }
+  return [dict get $budgets output_max]
 }
 
 # One session: a corner
@@ -73,6 +91,8 @@ if {[info exists ::env(FLAT_SESSION)]} {
 
   set period [get_property [get_clocks clk] period]
   puts $result "period $period"
+  set budgets [read_budgets $budget_sdc]
+  set uncertainty [dict get $budgets uncertainty]
   sta::worst_slack_cmd max
   sta::worst_slack_cmd min
 
@@ -142,7 +162,7 @@ if {[info exists ::env(FLAT_SESSION)]} {
   foreach bank $banks {
     set late {none {}}
     set early {none {}}
-    set required {none {}}
+    set required {none {} {} {}}
     set inputs 0
     set outputs 0
     set timed_inputs 0
@@ -165,16 +185,20 @@ if {[info exists ::env(FLAT_SESSION)]} {
       } else {
         incr outputs
         set timed 0
+        # The output with the least room to its own budget
+        set budget [output_budget $budgets [string map [list u_bank$bank/ {}] $name]]
         foreach leaf [inner_leaves $pin u_bank$bank] {
           if {[get_property $leaf direction] ne "output"} continue
           set time [data_time $leaf required max]
-          if {$time ne "none"} { set timed 1 }
-          if {$time ne "none" && ([lindex $required 0] eq "none" || $time < [lindex $required 0])} { set required [list $time $name] }
+          if {$time eq "none"} continue
+          set timed 1
+          set room [expr {$time - ($period + $mean($bank) - $uncertainty - $budget)}]
+          if {[lindex $required 0] eq "none" || $room < [lindex $required 3]} { set required [list $time $name $budget $room] }
         }
         incr timed_outputs $timed
       }
     }
-    puts $result [list bank $bank $mean($bank) $inputs $timed_inputs $outputs $timed_outputs {*}$late {*}$early {*}$required]
+    puts $result [list bank $bank $mean($bank) $inputs $timed_inputs $outputs $timed_outputs {*}$late {*}$early {*}[lrange $required 0 2]]
   }
   puts $result done
   close $result
@@ -211,8 +235,12 @@ proc say {{line ""}} {
 lassign [design_notes propagated] estimated notes
 say "port_budgets: mode $mode, flat design"
 foreach note $notes { say "port_budgets: $note" }
-say "port_budgets: budgets from $budget_sdc: input max $input_max ps, input min $input_min ps, output max $output_max ps,\
+set own {}
+dict for {port value} [dict get $budgets output_max_pins] { lappend own "$port $value ps" }
+say "port_budgets: budgets from $budget_sdc: input max $input_max ps, input min $input_min ps, output max $output_max ps\
+  ([expr {[llength $own] ? "own budgets: [join $own {, }]" : "no output with a budget of its own"}]),\
   counted from the mean clk arrival at each bank's registers"
+say "port_budgets: the output named is the one with the least room to its own budget"
 say "port_budgets: inputs are timed at the bank's first cells on each pin's net, outputs at the bank's driver of the pin"
 foreach corner $corners {
   set values [dict create]
@@ -246,7 +274,7 @@ foreach corner $corners {
       lappend problems "$corner bank $bank: no result"
       continue
     }
-    lassign [dict get $values bank$bank] mean inputs timed_inputs outputs timed_outputs late late_pin early early_pin required required_pin
+    lassign [dict get $values bank$bank] mean inputs timed_inputs outputs timed_outputs late late_pin early early_pin required required_pin required_budget
     lappend timed_counts "$bank $timed_inputs/$inputs $timed_outputs/$outputs"
     set verdict {}
     if {$late eq "none" || $early eq "none"} {
@@ -269,7 +297,7 @@ foreach corner $corners {
       # required time already holds the top's.
       set outside [expr {$period + $mean - $uncertainty - $required}]
       set outside_text [format %.1f $outside]
-      if {$outside > $output_max} { lappend verdict "output max over by [format %.1f [expr {$outside - $output_max}]]" }
+      if {$outside > $required_budget} { lappend verdict "output max over its $required_budget ps by [format %.1f [expr {$outside - $required_budget}]]" }
     }
     foreach item $verdict { lappend problems "$corner bank $bank: $item" }
     set pins [lmap name [list $late_pin $early_pin $required_pin] { string map [list u_bank$bank/ {}] $name }]

@@ -85,3 +85,12 @@ set_input_delay {*}$outside -max 600 [all_inputs -no_clocks]
 set_input_delay {*}$outside -min 25 [all_inputs -no_clocks]
 set_output_delay {*}$outside -max 600 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
+# Status output: ctl_busy leaves the bank straight from the read sequencer's
+# busy register, 121 ps after the mean clock arrival at the bank's registers
+# at SS (the slow view of run R5 at its lightest load, 143 ps at 10 fF). The
+# top ORs all eight into its idle flag, so its path starts at the farthest
+# bank's pin and spans the die: in run T3 it missed the shared 600 ps by
+# 102 ps with the flag in the band nearest the farthest pin. Its own budget
+# gives the top 780 ps and leaves the bank 190 ps (after the 30 ps of
+# uncertainty) for a register beside the pin.
+set_output_delay {*}$outside -max 780 [get_ports ctl_busy]

@@ -23,6 +23,13 @@ output_ns = [0.0, 0.6]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
+# The busy status output's own budget: the top takes 780 ps from the pin to
+# its idle flag, and the bank's register beside the pin the rest (derived in
+# the constraints and the interface specification)
+[[timing.port]]
+name = "ctl_busy"
+output_ns = [0.0, 0.78]
+
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["tb/fakeregfile_128x64.sv"]

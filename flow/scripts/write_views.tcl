@@ -104,7 +104,7 @@ close $stream
 foreach {key pattern} {
   input_max {set_input_delay\s.*-max\s+([0-9.]+)}
   input_min {set_input_delay\s.*-min\s+([0-9.]+)}
-  output_max {set_output_delay\s.*-max\s+([0-9.]+)}
+  output_max {set_output_delay\s.*-max\s+([0-9.]+)\s+\[all_outputs\]}
   setup_uncertainty {set_clock_uncertainty\s+-setup\s+([0-9.]+)}
   hold_uncertainty {set_clock_uncertainty\s+-hold\s+([0-9.]+)}
 } {
@@ -113,6 +113,11 @@ foreach {key pattern} {
   set values [lsort -unique -real $values]
   if {[llength $values] != 1} { error "write_views: expected one $key in $::env(CRE_SDC), found '$values'" }
   set budget($key) [lindex $values 0]
+}
+# Outputs with a budget of their own
+set own_output_max [dict create]
+foreach {whole value port} [regexp -all -inline -line {^\s*set_output_delay\s.*-max\s+([0-9.]+)\s+\[get_ports\s+(\w+)\]} $sdc_text] {
+  dict set own_output_max $port $value
 }
 set period [expr {[sta::time_sta_ui [[sta::find_clock clk] period]]}]
 # Floors, ps from the edge at the bank's clk pin
@@ -128,6 +133,15 @@ if {$corner eq "slow"} {
 }
 puts [format "write_views: budget view floors: setup %.1f ps, hold %.1f ps, clk to output %.1f ps" \
   $floor(setup_rising) $floor(hold_rising) $floor(rising_edge)]
+proc output_floor {pin} {
+  global corner insertion period own_output_max floor
+  set base [regsub {\[[0-9]+\]$} $pin {}]
+  if {$corner ne "slow" || ![dict exists $own_output_max $base]} { return $floor(rising_edge) }
+  return [expr {$insertion + $period - [dict get $own_output_max $base]}]
+}
+dict for {port value} $own_output_max {
+  puts [format "write_views: %s has its own output budget of %.0f ps: clk to output %.1f ps" $port $value [output_floor $port]]
+}
 
 proc raise_values {line floor} {
   if {![regexp {^(\s*values\(")(.*)("\);?\s*)$} $line -> head body tail]} {
@@ -164,7 +178,7 @@ foreach line $limited {
     if {($type eq "rising_edge" && $table in {cell_rise cell_fall}) ||
         ($type ne "rising_edge" && $table in {rise_constraint fall_constraint})} {
       if {![string match {*")*} $line]} { error "write_views: multi-line table in $view" }
-      set line [raise_values $line $floor($type)]
+      set line [raise_values $line [expr {$type eq "rising_edge" ? [output_floor $pin] : $floor($type)}]]
       incr raised
     }
   }
