@@ -113,6 +113,47 @@ foreach corner {slow fast} {
 }
 puts [format "top_bank_clock: bank insertion %.1f ps at SS, %.1f ps at FF" $insertion(slow) $insertion(fast)]
 
+# 0. Far leaf clusters ------------------------------------------------------
+# The tree builder's last level can stand far from the leaf buffers it
+# drives: in run T3 clkbuf_4_0_0_clk at (77, 127) um drove 17 leaf buffers of
+# the port registers at the band's west end, 88 um away on average, over
+# about 90 um of M4 and M5 (20 ohm/um) with 50 fF at the far end. Those
+# leaves' inputs reached 330 ps of slew at SS on the global route, over the
+# 320 ps limit, and the slew repair does not touch clock nets. Such a net
+# gets a buffer at its loads' centre, so that the long wire drives one input.
+set hubs 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver $iterm } elseif {[$iterm isInputSignal]} { lappend loads $iterm }
+  }
+  if {$driver eq "" || [llength $loads] < 8} continue
+  if {![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+  set all_buffers 1
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach load $loads {
+    if {![string match BUF* [[[$load getInst] getMaster] getName]]} { set all_buffers 0; break }
+    lassign [[$load getInst] getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  if {!$all_buffers} continue
+  set centre_x [cbt_um [expr {$sum_x / [llength $loads]}]]
+  set centre_y [cbt_um [expr {$sum_y / [llength $loads]}]]
+  lassign [[$driver getInst] getLocation] x y
+  set distance [expr {abs([cbt_um $x] - $centre_x) + abs([cbt_um $y] - $centre_y)}]
+  if {$distance <= 50.0} continue
+  set pins [lmap load $loads { get_pins [[$load getInst] getName]/[[$load getMTerm] getName] }]
+  set made [cbt_insert $pins [list $centre_x $centre_y] leafhub BUFx16f_ASAP7_75t_L]
+  puts [format "top_bank_clock: %s drove %d leaf buffers %.1f um away: %s at their centre (%.1f, %.1f)" \
+    [$net getName] [llength $loads] $distance $made $centre_x $centre_y]
+  incr hubs
+}
+puts "top_bank_clock: $hubs far leaf clusters got a buffer at their centre"
+
 # 1. Leaves ----------------------------------------------------------------
 cbt_update
 lassign [cbt_registers] pins means
