@@ -575,10 +575,15 @@ closes against the rest of the cycle.
      -
      - BUFx4 (RVT) in the bank's own run; the views are taken at 200 ps of
        slew, which is each input's limit
-   * - ``out_*``, ``ctl_busy``, ``scan_out``
+   * - ``out_*``, ``scan_out``
      -
      -
      - 600 ps
+     - 10 fF
+   * - ``ctl_busy``
+     -
+     -
+     - 780 ps
      - 10 fF
 
 The top's flow repairs against a budget view of the bank at each corner
@@ -586,7 +591,8 @@ The top's flow repairs against a budget view of the bank at each corner
 beside the true view): each input's setup check is raised to 400 ps less the
 bank's mean insertion and the top's 30 ps of uncertainty, each hold check to
 the insertion plus 25 ps less the 8 ps of hold uncertainty, and at the slow
-corner each output's delay from ``clk`` to the insertion plus 400 ps. Scan
+corner each output's delay from ``clk`` to the insertion plus what its budget
+leaves of the cycle (400 ps, and 220 ps for ``ctl_busy``). Scan
 pins keep their true setup checks and delays, since they switch at speed only
 in ``shift``. Sign-off and flat timing read the true views, and
 ``checks/port_budgets.tcl`` judges the budgets on the routed design.
@@ -596,6 +602,16 @@ bank, R2 to the farthest bank pin, runs 219 um of buffered broadcast net. In run
 R2 into every bank kept +114.9 ps or more at the slow corner, so the split
 holds with margin on that path. The misses below come partly from the
 banks' spread of clock arrival.
+
+``ctl_busy`` has a budget of its own. The top ORs the eight banks' busy
+outputs into one idle flag, so its path starts at the farthest bank's pin and
+crosses the die: in T2 it took up to 727.6 ps (bank 1) outside the bank, and
+in run T3, with the flag placed in the band at the point nearest the farthest
+``ctl_busy`` pin, the top's repair still left it 102 ps over the shared
+600 ps. On the bank's side the pin is driven by the read sequencer's busy
+register, 121 ps after the mean clock arrival at SS in R5's view at its
+lightest load and 143 ps at the 10 fF load. The top therefore gets 780 ps,
+and the bank keeps 190 ps after the 30 ps of uncertainty.
 
 The measured figures of T2 (``make port-budgets``, flat with extracted
 parasitics, mode ``func``) do not yet meet the budgets at every placement.

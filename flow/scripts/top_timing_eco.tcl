@@ -1,0 +1,116 @@
+# Top timing ECO on the routed database: setup and hold against the extracted
+# parasitics
+#
+# The repairs ahead of detailed routing work on the global route's estimate.
+# In run T2 the routed top then read 22 ps worse in setup and 25 ps worse in
+# hold at sign-off than at the global route. This stage extracts the routed
+# layout, repairs what misses there with the routed cells held in place, and
+# routes only the nets that the repair touched. It does nothing where the
+# routed layout meets both checks. It reads the
+# route repair's database (top_route_eco.tcl) and writes 5_route.odb, which
+# the final stage reads.
+#
+# It runs in two sessions (ECO_STEP): "extract" writes the SPEF of the
+# routed layout, and "repair" reads it for each corner, repairs and routes.
+# The extractor leaves its own records on the wires, and a detailed route in
+# the same session then read every routed net as broken (660,719 markers at
+# a fifth of the first pass, in a trial on run T2's layout).
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_4_route_eco.odb 5_route.sdc
+
+set ::clock_tree_built 1
+read_sdc $::env(CRE_SDC)
+set block [ord::get_db_block]
+set spef $::env(RESULTS_DIR)/5_5_timing_eco.spef
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 5}]
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 5}]
+
+if {$::env(ECO_STEP) eq "extract"} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  exit
+}
+if {$::env(ECO_STEP) ne "repair"} { error "top_timing_eco: unknown ECO_STEP $::env(ECO_STEP)" }
+
+# The routed layout's parasitics, read for each corner (as the final report
+# and sign-off do)
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
+set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts [format "top_timing_eco: routed: setup %.1f ps, hold %.1f ps" $setup $hold]
+report_tns -max -digits 1
+report_tns -min -digits 1
+
+# The stage acts only on a miss, since its detailed route passes over the
+# whole die (about 3 minutes a tenth of the first pass at 4 threads in the
+# trial on T2's layout); it then repairs with the margins above.
+if {$setup >= 0 && $hold >= 0} {
+  puts "top_timing_eco: nothing to repair"
+} else {
+  # Cells as routed
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+  }
+  remove_fillers
+  report_checks -path_delay min -group_path_count 10 -format end -digits 1
+  report_checks -path_delay max -group_path_count 10 -format end -digits 1
+  if {$setup < 0} {
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_pin_swap -skip_gate_cloning -verbose
+  }
+  repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -verbose
+  set touched [dict create]
+  set new 0
+  set resized 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name]} {
+      if {[dict get $before $name] eq [[$inst getMaster] getName]} continue
+      incr resized
+    } else {
+      incr new
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      dict set touched [$net getName] $net
+    }
+  }
+  puts "top_timing_eco: $new new cells, $resized resized, [dict size $touched] nets to route again"
+  # New and resized cells are legalised in the free rows; the others stay.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} continue
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  check_placement -verbose
+
+  # Global route for the touched nets only, with the routing stage's layers
+  # and capacities (M8 in range so that M7 counts over the banks)
+  source [file join [file dirname [info script]] top_pre_grt.tcl]
+  global_route -start_incremental
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  global_route -end_incremental
+  set_routing_layers -signal M2-M7 -clock M4-M7
+  set_thread_count $::env(NUM_CORES)
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_5_timing_eco_drc.rpt \
+    -output_maze $::env(RESULTS_DIR)/maze_timing_eco.log -verbose 1
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  # The final stage extracts the result again and reports its timing.
+}
+report_checks -path_delay max -group_path_count 5 -format end -digits 1
+report_checks -path_delay min -group_path_count 5 -format end -digits 1
+write_db $::env(RESULTS_DIR)/5_route.odb
