@@ -63,6 +63,17 @@ a non-zero exit. The broken inputs lived under ``build/`` and are not kept.
        top's 2.0% on ``VSS``
      - hand-written solutions in ``tests/cases/ir_top_cells/``: a cell at
        21 mV (3.00%), a voltage that cannot be read, a missing folder
+   * - ``checks/port_budgets.tcl``
+     - T2: fails at seven placements (run table, T2); the figures of later
+       runs are in the interface specification
+     - run on T2's top with R6's bank at the slow corner:
+       ``tests/cases/port_budgets/bank_budgets_tight.sdc`` (100 ps budgets):
+       every bank fails; ``bank_budget_busy_tight.sdc`` (``ctl_busy``'s own
+       budget cut to 100 ps): every
+       bank fails on ``ctl_busy`` by 122.2 to 635.4 ps while the shared
+       output budget alone would pass banks 0, 2, 3, 4, 5 and 7;
+       ``bank_budget_unparsed.sdc`` (an output budget on a
+       ``get_pins`` object): "unparsed budget line", exit 1
    * - ``model/run_models.sh``
      - both models pass
      - copies with the presence bits kept over a mask clear, no credit for a
