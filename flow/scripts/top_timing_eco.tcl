@@ -58,6 +58,13 @@ if {$setup >= 0 && $hold >= 0} {
   remove_fillers
   report_checks -path_delay min -group_path_count 10 -format end -digits 1
   report_checks -path_delay max -group_path_count 10 -format end -digits 1
+  # The database holds the route's guides, so the global router watches
+  # every cell change; without its incremental state open, the first resize
+  # crashed in grt::GlobalRouter::addDirtyNet (signal 11). It is opened with
+  # the routing stage's layers and capacities (M8 in range so that M7 counts
+  # over the banks).
+  source [file join [file dirname [info script]] top_pre_grt.tcl]
+  global_route -start_incremental
   if {$setup < 0} {
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_pin_swap -skip_gate_cloning -verbose
   }
@@ -94,10 +101,7 @@ if {$setup >= 0 && $hold >= 0} {
   foreach inst $locked { $inst setPlacementStatus PLACED }
   check_placement -verbose
 
-  # Global route for the touched nets only, with the routing stage's layers
-  # and capacities (M8 in range so that M7 counts over the banks)
-  source [file join [file dirname [info script]] top_pre_grt.tcl]
-  global_route -start_incremental
+  # Global route for the touched nets only
   dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
