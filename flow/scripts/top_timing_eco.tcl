@@ -65,6 +65,18 @@ if {$setup >= 0 && $hold >= 0} {
   # over the banks).
   source [file join [file dirname [info script]] top_pre_grt.tcl]
   global_route -start_incremental
+  # The nets of the top's pins keep their routes: the pins stand off the
+  # routing grid, and on T4's layout the detailed route could not reach
+  # src_chunk[29] again once a hold buffer had taken its net (DRT-0206, a
+  # pin not visited). Repair then works one net further in.
+  set port_nets 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    set_dont_touch [get_nets [$net getName]]
+    incr port_nets
+  }
+  puts "top_timing_eco: $port_nets nets of the top's pins held as routed"
   if {$setup < 0} {
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_pin_swap -skip_gate_cloning -verbose
   }
