@@ -222,20 +222,9 @@ $(TOP_BUILD)/eco.done: $(TOP_BUILD)/eco.sum
 	$(call orfs,cre_top,run RUN_SCRIPT=$(abspath flow/scripts/top_route_eco.tcl) RUN_LOG_NAME_STEM=5_4_route_eco)
 	touch $@
 
-# Top timing ECO on the extracted routed layout; nothing where it meets both
-# checks with the stage's margins
-$(TOP_BUILD)/timing_eco.sum: $(TOP_BUILD)/eco.done FORCE
-	@python3 flow/stamp.py $@ $(TOP_BUILD)/eco.sum $(FLOW_COMMON) flow/cre_top/config.mk \
-		constraints/cre_top.sdc flow/scripts/top_timing_eco.tcl flow/scripts/top_pre_grt.tcl $(FLOW_SETTINGS)
-
-$(TOP_BUILD)/timing_eco.done: $(TOP_BUILD)/timing_eco.sum
-	$(call orfs,cre_top,run RUN_SCRIPT=$(abspath flow/scripts/top_timing_eco.tcl) RUN_LOG_NAME_STEM=5_5_timing_eco_extract ECO_STEP=extract)
-	$(call orfs,cre_top,run RUN_SCRIPT=$(abspath flow/scripts/top_timing_eco.tcl) RUN_LOG_NAME_STEM=5_5_timing_eco ECO_STEP=repair)
-	touch $@
-
 # Top final database, extraction, report and GDS with the banks' GDS merged
-$(TOP_BUILD)/final.sum: $(TOP_BUILD)/timing_eco.done $(BANK_BUILD)/final.done FORCE
-	@python3 flow/stamp.py $@ $(TOP_BUILD)/timing_eco.sum $(FLOW_COMMON) flow/cre_top/config.mk \
+$(TOP_BUILD)/final.sum: $(TOP_BUILD)/eco.done $(BANK_BUILD)/final.done FORCE
+	@python3 flow/stamp.py $@ $(TOP_BUILD)/eco.sum $(FLOW_COMMON) flow/cre_top/config.mk \
 		constraints/cre_top.sdc flow/scripts/top_pre_final_report.tcl flow/scripts/top_final_report.tcl \
 		$(BANK_RESULTS)/6_final.gds $(FLOW_SETTINGS)
 

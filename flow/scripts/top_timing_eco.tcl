@@ -1,22 +1,29 @@
 # Top timing ECO on the routed database: setup and hold against the extracted
 # parasitics
 #
+# Not in the flow. On T4's layout its repair closed the extracted misses
+# (hold -25.3 ps to +5.1 ps with 114 buffers, setup -47.4 ps to -35.0 ps at
+# the idle flag), but the detailed route of the touched nets stopped twice
+# with DRT-0206 (a pin not visited) on the nets of input pins, the second
+# time on three pin nets that the repair had not touched, in its third pass.
+# It reads 5_route.odb with ECO_STEP=extract and then ECO_STEP=repair, run by
+# hand (ORFS "run" with RUN_SCRIPT), and writes 5_5_timing_eco.odb.
+#
 # The repairs ahead of detailed routing work on the global route's estimate.
 # In run T2 the routed top then read 22 ps worse in setup and 25 ps worse in
 # hold at sign-off than at the global route. This stage extracts the routed
 # layout, repairs what misses there with the routed cells held in place, and
 # routes only the nets that the repair touched. It does nothing where the
-# routed layout meets both checks. It reads the
-# route repair's database (top_route_eco.tcl) and writes 5_route.odb, which
-# the final stage reads.
+# routed layout meets both checks.
 #
 # It runs in two sessions (ECO_STEP): "extract" writes the SPEF of the
 # routed layout, and "repair" reads it for each corner, repairs and routes.
-# The extractor leaves its own records on the wires, and a detailed route in
-# the same session then read every routed net as broken (660,719 markers at
-# a fifth of the first pass, in a trial on run T2's layout).
+# In one session, in a trial on run T2's layout, timing after the extraction
+# read setup -240.8 ps where the same SPEF read in a fresh session gave
+# -52.5 ps, and the detailed route that followed counted 660,719 markers at a
+# fifth of its first pass (425 at a tenth with the sessions split).
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_4_route_eco.odb 5_route.sdc
+load_design 5_route.odb 5_route.sdc
 
 set ::clock_tree_built 1
 read_sdc $::env(CRE_SDC)
@@ -129,4 +136,4 @@ if {$setup >= 0 && $hold >= 0} {
 }
 report_checks -path_delay max -group_path_count 5 -format end -digits 1
 report_checks -path_delay min -group_path_count 5 -format end -digits 1
-write_db $::env(RESULTS_DIR)/5_route.odb
+write_db $::env(RESULTS_DIR)/5_5_timing_eco.odb
