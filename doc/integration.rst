@@ -34,7 +34,7 @@ Setup is checked at SS, 0.63 V, 100 C and hold at SS and FF, with 5% OCV and
 with 30 ps of setup and 8 ps of hold uncertainty on both clocks.
 
 The clocks' insertion delay from the ``clk`` and ``pclk`` pins to the
-registers, measured flat on run T2 (``make clock-report``, midway between
+registers, measured flat on run T4 (``make clock-report``, midway between
 early and late arrival), is as follows. The port budgets below count from the
 mean arrival, so a die that times our ports against its own clock pin must
 add it.
@@ -49,25 +49,25 @@ add it.
      - Mean at FF
      - Skew at FF
    * - the top's ``clk`` registers
-     - 571.5 ps
-     - 136.0 ps
-     - 385.3 ps
-     - 120.7 ps
+     - 671.4 ps
+     - 160.3 ps
+     - 421.8 ps
+     - 139.3 ps
    * - the top's ``clk`` port registers
-     - 586.7 ps
-     - 149.0 ps
-     - 401.1 ps
-     - 119.7 ps
+     - 678.8 ps
+     - 99.5 ps
+     - 434.5 ps
+     - 97.3 ps
    * - every ``clk`` register, banks included
-     - 549.0 ps
-     - 170.3 ps
-     - 372.2 ps
-     - 146.3 ps
+     - 680.5 ps
+     - 160.3 ps
+     - 436.3 ps
+     - 139.3 ps
    * - the ``pclk`` registers
-     - 70.9 ps
-     - 3.4 ps
-     - 42.5 ps
-     - 3.5 ps
+     - 72.8 ps
+     - 3.8 ps
+     - 43.7 ps
+     - 4.3 ps
 
 ``rst_n`` (core) and ``presetn`` (APB) are active low and may be asserted
 asynchronously. They are released inside the block by a synchronizer in their
@@ -360,12 +360,13 @@ writes the ``[power]`` table of the top's sign-off configuration.
 Not yet signed off
 ==================
 
-The bank is signed off (run R4's layout). The top is not: its second full
-pass, T2, misses setup at SS by 21.2 ps and hold at FF by 14.9 ps at the
-source port registers, and 565 bank input pins of row C exceed the 200 ps
-slew at which the bank views are taken. Flat timing and the bank port budgets
-miss as given in the interface specification. Timing at the SRAM pins, power
-and IR drop rest on the SRAM's typical-only view and are estimates. The bump
-pitch (40 um a rail) is an assumption. Sign-off's IR solver takes each bank's
-current at one terminal, so the top's share of the drop is taken at its own
-cells (1.26% on VDD, 1.25% on VSS in T2).
+The bank is signed off (run R6's layout). The top is not: its latest full
+pass, T4, misses setup at SS by 0.74 ps at one endpoint (the core reset's
+register to a port register of source 2), and 136 bank input pins exceed at
+SS the 200 ps slew at which the bank views are taken (worst 323 ps, row C).
+Hold meets. Flat timing and the bank port budgets miss as given in the
+interface specification. Timing at the SRAM pins, power and IR drop rest on
+the SRAM's typical-only view and are estimates. The bump pitch (40 um a rail)
+is an assumption. Sign-off's IR solver takes each bank's current at one
+terminal, so the top's share of the drop is taken at its own cells (1.38% on
+VDD, 1.08% on VSS in T4).

@@ -613,9 +613,10 @@ register, 121 ps after the mean clock arrival at SS in R5's view at its
 lightest load and 143 ps at the 10 fF load. The top therefore gets 780 ps,
 and the bank keeps 190 ps after the 30 ps of uncertainty.
 
-The measured figures of T2 (``make port-budgets``, flat with extracted
-parasitics, mode ``func``) do not yet meet the budgets at every placement.
-The worst pin of each kind is named.
+The measured figures of T4 (``make port-budgets`` on T4's sign-off netlists
+and parasitics at commit 62424f5, flat, mode ``func``) do not yet meet the
+budgets at every placement. The worst pin of each kind is named; an output's
+figure is the one with the least room to its own budget.
 
 .. list-table::
    :header-rows: 1
@@ -624,54 +625,59 @@ The worst pin of each kind is named.
    * - Bank
      - Input max at SS (600)
      - Input min at FF (25)
-     - Output max at SS (600)
+     - Output max at SS (600; ``ctl_busy`` 780)
      - Bank's mean arrival at SS
    * - 0
-     - 551.4 (``scan_in[0]``)
-     - 14.0 (``scan_in[2]``)
-     - 472.7 (``ctl_busy``)
-     - 549.5 ps
+     - 528.6 (``wr_data[450]``)
+     - 7.5 (``scan_in[2]``)
+     - 469.7 (``out_valid``)
+     - 676.1 ps
    * - 1
-     - 514.0 (``wr_data[351]``)
-     - 16.1 (``scan_in[2]``)
-     - 727.6 (``ctl_busy``)
-     - 508.7 ps
+     - 394.0 (``wr_data[442]``)
+     - 8.3 (``scan_in[2]``)
+     - 709.6 (``ctl_busy``)
+     - 675.6 ps
    * - 2
-     - 654.0 (``wr_data[355]``)
-     - 15.3 (``scan_in[2]``)
-     - 504.3 (``out_valid``)
-     - 525.3 ps
+     - 553.5 (``wr_data[409]``)
+     - 7.5 (``scan_in[2]``)
+     - 536.3 (``out_valid``)
+     - 678.7 ps
    * - 3
-     - 581.2 (``wr_data[355]``)
-     - 14.5 (``scan_in[2]``)
-     - 471.1 (``ctl_busy``)
-     - 544.1 ps
+     - 516.8 (``wr_data[453]``)
+     - 7.4 (``scan_in[2]``)
+     - 415.4 (``out_valid``)
+     - 676.8 ps
    * - 4
-     - 497.3 (``wr_data[355]``)
-     - 16.0 (``scan_in[2]``)
-     - 342.6 (``ctl_busy``)
-     - 514.8 ps
+     - 411.0 (``wr_data[409]``)
+     - 8.1 (``scan_in[2]``)
+     - 289.6 (``out_valid``)
+     - 677.1 ps
    * - 5
-     - 654.9 (``wr_data[355]``)
-     - 15.6 (``scan_in[2]``)
-     - 421.2 (``out_valid``)
-     - 520.3 ps
+     - 553.5 (``wr_data[447]``)
+     - 7.4 (``scan_in[2]``)
+     - 380.2 (``out_valid``)
+     - 679.5 ps
    * - 6
-     - 635.7 (``scan_in[0]``)
-     - 10.1 (``scan_in[2]``)
-     - 707.9 (``ctl_busy``)
-     - 639.5 ps
+     - 644.6 (``scan_in[0]``)
+     - 6.4 (``scan_in[2]``)
+     - 649.8 (``ctl_busy``)
+     - 690.9 ps
    * - 7
-     - 631.6 (``wr_addr[37]``)
-     - 13.3 (``scan_in[2]``)
-     - 472.1 (``ctl_busy``)
-     - 567.2 ps
+     - 537.4 (``wr_data[409]``)
+     - 6.7 (``scan_in[2]``)
+     - 555.5 (``ctl_busy``)
+     - 699.0 ps
 
-The input minimum misses at every bank on the scan inputs, which the top
-feeds from its chain flops beside the bank. The maxima miss where a bank's
-clock arrives early (bank 1, 41 ps before bank 0) or late (bank 6, 90 ps
-after bank 0), which moves its window, and on the write data into banks 2 and
-5 at the east end of the rows.
+At SS every placement meets its budgets but bank 6, whose ``scan_in[0]``
+arrives 44.6 ps late; the budget views keep the scan pins' setup checks
+true (they switch at speed only in ``shift``), so the top's repair does not
+see this budget. The input minimum misses at every bank on ``scan_in[2]``,
+which the top feeds from its chain flops beside the bank. The banks' mean
+arrivals now lie within 23.4 ps of each other (131 ps in T2). The check
+names only the worst pin of each kind, so where that pin is a scan input
+(bank 6's input maximum, every bank's input minimum at FF) whether a
+functional input misses too is not shown. ``ctl_busy`` takes up to 709.6 ps
+(bank 1) of its 780 ps.
 
 
 Scan ports

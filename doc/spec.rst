@@ -535,6 +535,11 @@ The top's tree is built in three steps (``flow/scripts/top_bank_clock.tcl``):
   ``clk`` pin on the notch edge, with buffers every 60 um, leaf clusters of
   at most 20 registers within 40 um, and wires estimated on M5 (19 ohm/um
   against the platform's 51).
+- A net of that tree whose eight or more loads are buffers standing more
+  than 50 um from its driver on average gets a BUFx16f at their centre, so
+  that the long wire drives one input. In run T3 one such net carried 17
+  leaf buffers of the west-edge port registers over about 90 um of M4 and M5
+  and their inputs reached 330 ps of slew at SS on the global route.
 - Every leaf buffer whose registers are clocked before the 90th percentile of
   the leaves gets small buffers (BUFx4f) ahead of it, so that the early side
   of the spread closes up. The late side comes from the tree's long
