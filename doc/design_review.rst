@@ -241,6 +241,9 @@ its second, T2 (records in ``runs/``).
        had put R2 beside each source's port. T2 places R2 where its farthest
        bank pin is nearest (218 to 219 um for every source), and flat setup
        into bank 6 is +145.2 ps, into bank 7 +114.9 ps, the worst bank edge.
+       T4 (banks' clock balanced to their insertion): flat setup into bank 6
+       +177.3 ps and out of it +144.2 ps; the worst bank edge is bank 1's
+       outputs at +68.6 ps (``ctl_busy`` into the idle flag).
    * - R-08
      - The top's share of the drop with the bump pitch used
      - T1 read 9.35% on ``VSS`` at one rail of the band's top row, which lay
@@ -248,7 +251,9 @@ its second, T2 (records in ``runs/``).
        before the straps end (83 vias on every full rail of the band), and
        the top's own cells read 1.26% on ``VDD`` and 1.25% on ``VSS``, under
        the 2.0% share. At a bank the solver's single terminal for the bank's
-       whole current reads 2.75%, which the layout does not have.
+       whole current reads 2.75%, which the layout does not have. T4: the
+       top's own cells 1.38% on ``VDD`` and 1.08% on ``VSS``; the terminals
+       read the same 2.75% and 2.59%.
    * - R-09
      - The crossbar band's congestion and height
      - The band is 50.059 um high. The final global route of T1 had no
