@@ -172,6 +172,56 @@ the RTL and flow the run was made from.
      - not routed
      - not measured
      - 98a6d8f
+   * - R6
+     - cre_bank
+     - GDS, full sign-off
+     - +43.8 (``ctl_busy`` against its own 780 ps)
+     - 0
+     - +4.2
+     - 0
+     - 0
+     - 4,076
+     - 9de9fa8
+   * - T4
+     - cre_top
+     - clock tree and repair
+     - not read (the tree's report shows slack before the repair)
+     - not read
+     - +15.0 (6,084 buffers)
+     - not routed
+     - not routed
+     - not measured
+     - 423b2aa
+   * - T4
+     - cre_top
+     - global route and repair, twice
+     - -12.8 (``u_regs.idle``, budget views)
+     - -12.8
+     - +15.0 (497 more buffers)
+     - 0
+     - not routed
+     - not measured
+     - 423b2aa
+   * - T4
+     - cre_top
+     - detailed route, extracted by the flow (budget views)
+     - -47.4
+     - -437.5
+     - -25.3
+     - 0
+     - 0
+     - not measured
+     - 62424f5
+   * - T4
+     - cre_top
+     - GDS, full sign-off (true views)
+     - -0.7 (one endpoint, the core reset to a port register)
+     - -0.7
+     - +0.1 (at FF, ``src_chunk[108]`` into a port register of source 6)
+     - 0
+     - 0
+     - 4,492
+     - 62424f5
 
 Records of these runs are in ``runs/records/``. Layout pictures are in
 ``runs/pictures/`` (blue cells, dark blue flops, grey SRAMs, green banks,
