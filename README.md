@@ -125,8 +125,9 @@ Closed:
   setup collapse after the hold repair (-529.1 ps) is gone, and the gate read
   -12.8 ps against the budget views with one pin over a slew limit.
 - Own checks on T4: latency report, scan shift through all 13 chains, SLVT
-  share, clock report and the four-state simulation pass; the floorplan
-  check passes in CI.
+  share, clock report, IR sum and the four-state simulation pass; the
+  floorplan check passes in CI. `make handoff` built the package from T4's
+  and R6's databases (35 files in its manifest, commit 62424f5).
 
 Open (each miss with its figure and cause is in `signoff/pending`):
 
