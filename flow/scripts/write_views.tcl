@@ -89,6 +89,80 @@ puts $stream [format "%.1f" $insertion]
 close $stream
 puts [format "write_views: mean clk arrival at the registers %.1f ps" $insertion]
 
+# Early clock-to-output at the fast corner
+# The model gives each output one arc, taken from the pin's latest path
+# without derate. At the fast corner the top judges hold with it, and there
+# it read up to 17 ps later than flat timing (run T4, scan_out[1], whose
+# earliest path starts at another register), which hid a loop-back of the
+# scan chain that arrives ahead of the bank's 25 ps input minimum. So each
+# output's tables move down to its earliest path, measured without derate
+# at the 20 ps clk slew set above. Setup at this corner has hundreds of ps
+# to spare and is the only check that this makes optimistic.
+proc table_at {line load} {
+  global index
+  regexp {values\("([^"]*)"\)} $line -> body
+  set values [lmap number [split $body ","] {string trim $number}]
+  set loads [lmap number [split $index ","] {string trim $number}]
+  for {set i 1} {$i < [llength $loads] - 1 && [lindex $loads $i] < $load} {incr i} {}
+  set x0 [lindex $loads [expr {$i - 1}]]
+  set x1 [lindex $loads $i]
+  set y0 [lindex $values [expr {$i - 1}]]
+  set y1 [lindex $values $i]
+  return [expr {$y0 + ($y1 - $y0) * ($load - $x0) / ($x1 - $x0)}]
+}
+proc shift_values {line delta} {
+  regexp {^(\s*values\(")(.*)("\);?\s*)$} $line -> head body tail
+  set numbers [lmap number [split $body ","] {format %.5f [expr {[string trim $number] - $delta}]}]
+  return "$head[join $numbers ,]$tail"
+}
+if {$corner eq "fast"} {
+  set measure_load 10.0
+  set_load $measure_load [all_outputs]
+  foreach kind {-early -late} {
+    set_timing_derate $kind 1.0 -cell_delay
+    set_timing_derate $kind 1.0 -net_delay
+  }
+  set early [dict create]
+  foreach port [all_outputs] {
+    foreach edge {rise fall} {
+      set path [lindex [find_timing_paths -path_delay min -${edge}_to $port -group_path_count 1] 0]
+      if {$path eq ""} continue
+      dict set early [get_full_name $port] $edge [expr {[$path data_arrival_time] * 1e12}]
+    }
+  }
+  set lowered 0
+  set worst 0.0
+  set pin {}
+  set type {}
+  set table {}
+  set index {}
+  set shifted {}
+  foreach line $limited {
+    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {}
+    if {[regexp {^\s*timing_type\s*:\s*(\S+);} $line -> type]} {}
+    if {[regexp {^\s*timing\(\)\s*\{} $line]} { set type {} }
+    if {[regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition)\(} $line -> table]} {}
+    if {[regexp {index_1\("([^"]*)"\)} $line -> index]} {}
+    if {$type eq "rising_edge" && [string match "*values(*" $line] && $table in {cell_rise cell_fall}} {
+      set edge [expr {$table eq "cell_rise" ? "rise" : "fall"}]
+      if {![dict exists $early $pin $edge]} { error "write_views: no early path to $pin ($edge)" }
+      set delta [expr {[table_at $line $measure_load] - [dict get $early $pin $edge]}]
+      if {$delta > 0} {
+        set line [shift_values $line $delta]
+        incr lowered
+        set worst [expr {max($worst, $delta)}]
+      }
+    }
+    lappend shifted $line
+  }
+  if {$lowered == 0} { error "write_views: no clk to output arc lowered to its earliest path" }
+  set limited $shifted
+  set stream [open $view w]
+  puts -nonewline $stream [join $limited "\n"]
+  close $stream
+  puts [format "write_views: %d clk to output tables lowered to the earliest path, by up to %.1f ps" $lowered $worst]
+}
+
 # Budget view for the top's flow
 # The top's repair closes against this copy, so that the top meets the
 # bank's port budgets (counted from the mean clk arrival at the bank's
@@ -156,11 +230,12 @@ proc raise_values {line floor} {
   }
   return "$head[join $numbers ,]$tail"
 }
-# Scan pins switch at speed only in shift, at 5 ns, where the budgets leave
-# more than 4 ns: their setup checks and delays stay true. Their hold checks
-# are raised, since hold does not depend on the period. With the scan
-# outputs' delays raised, the top's repair could neither meet hold at FF
-# nor add delay at SS on the scan path out of a bank (run T3's global route).
+# Scan outputs keep their true delays. With them raised, the top's repair
+# could neither meet hold at FF nor add delay at SS on the scan path out of a
+# bank (run T3's global route). Scan inputs are raised like every other
+# input, since the bank's own timing holds them to the same budget (bank 6's
+# scan_in[0] was 45 ps over it in run T4). scan_en and test_mode change only
+# between modes, so only their hold checks are raised.
 set raised 0
 set budget_lines {}
 set type {}
@@ -169,7 +244,9 @@ set pin {}
 foreach line $limited {
   if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {}
   if {[regexp {^\s*timing_type\s*:\s*(\S+);} $line -> type]} {}
-  if {[string match scan_* $pin] || $pin eq "test_mode"} {
+  if {[string match scan_out* $pin]} {
+    set type {}
+  } elseif {$pin in {scan_en test_mode}} {
     if {$type ne "hold_rising"} { set type {} }
   }
   if {[regexp {^\s*timing\(\)\s*\{} $line]} { set type {} }
