@@ -166,7 +166,8 @@ $(TOP_BUILD)/synth.done: $(TOP_BUILD)/synth.sum
 $(TOP_BUILD)/floorplan.sum: $(TOP_BUILD)/synth.done FORCE
 	@python3 flow/stamp.py $@ $(TOP_RESULTS)/1_2_yosys.v $(FLOW_COMMON) flow/cre_top/config.mk \
 		constraints/cre_top.sdc flow/scripts/top_floorplan.tcl flow/scripts/scan_replace.tcl \
-		flow/scripts/top_pdn.tcl flow/scripts/top_post_pdn.tcl flow/top_outline.py $(BANK_VIEWS)/cre_bank.lef $(BANK_VIEWS)/cre_bank_slow.lib \
+		flow/scripts/top_pdn.tcl flow/scripts/top_post_pdn.tcl flow/top_outline.py flow/cre_top/layer_rc.tcl \
+		$(BANK_VIEWS)/cre_bank.lef $(BANK_VIEWS)/cre_bank_slow.lib \
 		$(BANK_VIEWS)/cre_bank_fast.lib $(BANK_VIEWS)/cre_bank_slow_budget.lib \
 		$(BANK_VIEWS)/cre_bank_fast_budget.lib $(FLOW_SETTINGS)
 

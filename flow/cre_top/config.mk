@@ -57,6 +57,12 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement 120
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(CRE_SCRIPTS)/top_register_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(CRE_SCRIPTS)/top_post_gpl.tcl
 
+# Parasitic estimates
+# Per-layer RC fitted to the extracted top of run T4 (flow/scripts/fit_layer_rc.py):
+# M2's resistance is a third below the platform's figure, and M4, M6 and M7
+# carry 8 to 24% more capacitance, mostly coupling between the buses.
+export LAYER_PARASITICS_FILE = $(CRE_ROOT)/flow/cre_top/layer_rc.tcl
+
 # Repair
 # The bank's margins: extracted slews came out up to 14% over the global
 # route's estimate on the bank's long nets, and the top's nets are longer.

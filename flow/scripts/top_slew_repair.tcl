@@ -32,6 +32,40 @@ proc slew_repair_violators {} {
 }
 
 set_dont_use $::env(DONT_USE_CELLS)
+
+# Long nets into the banks
+# On the long two-pin nets from the band into row C, the routed layout read
+# up to 1.7 times the global route's slew estimate in run T4 (u_bank7's
+# wr_data[93]: 189.5 ps estimated, 323.4 ps extracted, with the wire's R and
+# C within 20% of the estimate), so that 121 bank inputs ended over the
+# 200 ps limit while none was over it here. Every net into a bank whose
+# estimate reads over 110 ps is buffered at 60 um with a 45% slew margin.
+proc slew_repair_bank_nets {threshold} {
+  set nets {}
+  foreach pin [get_pins -quiet -filter "direction==input" u_bank*/*] {
+    if {[string match */clk [get_full_name $pin]]} continue
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $threshold} {
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net ne ""} { dict set nets [get_full_name $net] 1 }
+    }
+  }
+  return [dict keys $nets]
+}
+estimate_parasitics -global_routing
+set nets [slew_repair_bank_nets 110]
+puts "top_slew_repair: [llength $nets] nets into the banks over 110 ps on the global route"
+if {[llength $nets] > 0} {
+  set_dont_touch [get_nets *]
+  foreach net $nets { unset_dont_touch [get_nets $net] }
+  estimate_parasitics -placement
+  global_route -start_incremental
+  repair_design -max_wire_length 60 -slew_margin 45 -cap_margin $::env(CAP_MARGIN)
+  unset_dont_touch [get_nets *]
+  detailed_placement
+  global_route -end_incremental
+}
+
 foreach length {50 30 20} {
   estimate_parasitics -global_routing
   lassign [slew_repair_violators] pins nets
