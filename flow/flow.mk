@@ -215,12 +215,17 @@ $(TOP_BUILD)/droute.done: $(TOP_BUILD)/droute.sum
 	$(call orfs,cre_top,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 	touch $@
 
-# Top route repair of any net that detailed routing left with violations
+# Top route repair of any net that detailed routing left with violations,
+# then the Vt swap of the last setup misses, a session a step
 $(TOP_BUILD)/eco.sum: $(TOP_BUILD)/droute.done FORCE
-	@python3 flow/stamp.py $@ $(TOP_BUILD)/droute.sum flow/scripts/top_route_eco.tcl
+	@python3 flow/stamp.py $@ $(TOP_BUILD)/droute.sum flow/scripts/top_route_eco.tcl flow/scripts/top_vt_eco.tcl \
+		flow/cre_top/config.mk constraints/cre_top.sdc
 
 $(TOP_BUILD)/eco.done: $(TOP_BUILD)/eco.sum
 	$(call orfs,cre_top,run RUN_SCRIPT=$(abspath flow/scripts/top_route_eco.tcl) RUN_LOG_NAME_STEM=5_4_route_eco)
+	$(foreach step,extract setup hold_func hold_shift,$(call orfs,cre_top,run RUN_SCRIPT=$(abspath flow/scripts/top_vt_eco.tcl) \
+		RUN_LOG_NAME_STEM=5_5_vt_eco_$(step) ECO_STEP=$(step)) &&) true
+	grep -h "top_vt_eco:" $(TOP_BUILD)/reports/asap7/cre_top/base/5_5_vt_eco_*.rpt
 	touch $@
 
 # Top final database, extraction, report and GDS with the banks' GDS merged

@@ -4,7 +4,7 @@
 # this stage is expected to find nothing. Any net that the router's report
 # still names is taken up and routed again. It reads the detailed route's
 # own database, so that a rerun starts from the route, and writes the one
-# that the final stage reads.
+# that the Vt swap (top_vt_eco.tcl) reads.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
 
@@ -51,4 +51,4 @@ if {$markers > 0} {
     -output_maze $::env(RESULTS_DIR)/maze_eco.log -verbose 1
 }
 
-write_db $::env(RESULTS_DIR)/5_route.odb
+write_db $::env(RESULTS_DIR)/5_4_route_eco.odb

@@ -1,0 +1,166 @@
+# Top Vt swap on the routed database
+#
+# The last setup misses after routing are closed by swapping cells on the
+# failing paths to a faster Vt of the same cell (RVT to LVT, LVT to SLVT).
+# The flavours share one layout but for the Vt implant, so no wire moves and
+# the route stays as it is. Sign-off reads the true bank views, so this
+# stage does too, not the budget views of the flow's repairs.
+#
+# Each step is a session of its own (ECO_STEP), as sign-off times one corner
+# in one mode a session. The parasitics are read ahead of the constraints,
+# since each input delay counts from the register nearest the mean clock
+# arrival when the constraints are read. Read the other way round, the
+# reference sat 25 ps early at FF (hold -25.3 ps on T4's src_chunk[108],
+# +0.0 ps at sign-off).
+#   extract  the routed layout's SPEF
+#   setup    SS in func: a swap stands where its endpoint gains and hold at
+#            SS keeps its floor
+#   hold     FF in func, then in shift: swaps on paths under the hold floor
+#            are taken back
+# It does nothing where the routed layout meets setup at SS.
+
+set input $::env(RESULTS_DIR)/5_4_route_eco.odb
+set swapped $::env(RESULTS_DIR)/5_5_vt_eco.odb
+set output $::env(RESULTS_DIR)/5_route.odb
+set spef $::env(RESULTS_DIR)/5_5_vt_eco.spef
+set list $::env(REPORTS_DIR)/5_5_vt_eco_swaps.txt
+set step $::env(ECO_STEP)
+
+if {$step eq "extract"} {
+  read_db $input
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  exit
+}
+
+# True views at the step's corner
+switch -glob $step {
+  setup { set corner slow; set mode func; set database $input }
+  hold_func { set corner fast; set mode func; set database $swapped }
+  hold_shift { set corner fast; set mode shift; set database $swapped }
+  default { error "top_vt_eco: unknown ECO_STEP $step" }
+}
+set variable [expr {$corner eq "slow" ? "SLOW_LIB_FILES" : "FAST_LIB_FILES"}]
+foreach library $::env($variable) {
+  read_liberty [string map {_budget.lib .lib} $library]
+}
+read_db $database
+read_spef $spef
+set ::env(SDC_MODE) $mode
+set ::clock_tree_built 1
+read_sdc $::env(CRE_SDC)
+set hold_floor $::env(VT_ECO_HOLD_FLOOR)
+set report [open $::env(REPORTS_DIR)/5_5_vt_eco_$step.rpt w]
+proc note {text} {
+  global report
+  puts $text
+  puts $report $text
+}
+note [format "top_vt_eco: %s, %s in %s: setup %.1f ps, hold %.1f ps" $step $corner $mode \
+  [sta::worst_slack -max] [sta::worst_slack -min]]
+
+# Faster flavour of a cell, if the library has it
+proc faster {cell} {
+  foreach {from to} {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} {
+    if {[string match *$from $cell]} {
+      set name [string range $cell 0 end-[string length $from]]$to
+      if {[get_lib_cells -quiet */$name] ne ""} { return $name }
+    }
+  }
+  return {}
+}
+
+if {$step eq "setup"} {
+  set floor [expr {min([sta::worst_slack -min], $hold_floor)}]
+  set swaps [dict create]
+  set tried [dict create]
+  # Paths are read out before any swap, since a swap invalidates them
+  set margin $::env(VT_ECO_SETUP_MARGIN)
+  for {set round 1} {$round <= 20} {incr round} {
+    set failing {}
+    foreach end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max $margin] {
+      set drivers {}
+      foreach point [get_property $end points] {
+        set pin [get_pins -quiet [get_property $point pin]]
+        if {$pin ne "" && [get_property $pin direction] eq "output"} {
+          lappend drivers [get_full_name [get_cells -of_objects $pin]]
+        }
+      }
+      lappend failing [list [get_full_name [get_property $end endpoint]] $drivers]
+    }
+    if {[llength $failing] == 0} break
+    set gained 0
+    foreach entry $failing {
+      lassign $entry endpoint_name drivers
+      set endpoint [get_pins -quiet $endpoint_name]
+      if {$endpoint eq ""} { set endpoint [get_ports $endpoint_name] }
+      foreach name $drivers {
+        set slack [get_property $endpoint slack_max]
+        if {$slack >= $margin} break
+        if {[dict exists $tried $name]} continue
+        dict set tried $name 1
+        set instance [get_cells $name]
+        set cell [get_property $instance ref_name]
+        set target [faster $cell]
+        if {$target eq ""} continue
+        replace_cell $instance $target
+        set after [get_property $endpoint slack_max]
+        if {$after <= $slack || [sta::worst_slack -min] < $floor} {
+          replace_cell $instance $cell
+          continue
+        }
+        dict set swaps $name [list $cell $target]
+        incr gained
+        note [format "top_vt_eco: %s %s to %s, %s %.1f to %.1f ps" $name $cell $target $endpoint_name $slack $after]
+      }
+    }
+    if {$gained == 0} break
+  }
+  set stream [open $list w]
+  dict for {name cells} $swaps { puts $stream "$name $cells" }
+  close $stream
+  note [format "top_vt_eco: %d swaps: setup %.1f ps, hold %.1f ps" [dict size $swaps] \
+    [sta::worst_slack -max] [sta::worst_slack -min]]
+  close $report
+  write_db $swapped
+  exit
+}
+
+# Hold at FF: swaps on paths under the floor are taken back
+set swaps [dict create]
+set stream [open $list]
+while {[gets $stream line] >= 0} {
+  lassign $line name cell target
+  dict set swaps $name [list $cell $target]
+}
+close $stream
+set floor [expr {min([sta::worst_slack -min], $hold_floor)}]
+set restored 0
+for {set round 1} {$round <= 20} {incr round} {
+  set back 0
+  set names {}
+  foreach end [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 -slack_max $floor] {
+    foreach point [get_property $end points] {
+      set pin [get_pins -quiet [get_property $point pin]]
+      if {$pin ne ""} { lappend names [get_full_name [get_cells -of_objects $pin]] }
+    }
+  }
+  foreach name [lsort -unique $names] {
+    if {![dict exists $swaps $name]} continue
+    lassign [dict get $swaps $name] cell target
+    replace_cell [get_cells $name] $cell
+    dict unset swaps $name
+    incr back
+    note "top_vt_eco: $name back to $cell"
+  }
+  incr restored $back
+  if {$back == 0} break
+}
+set stream [open $list w]
+dict for {name cells} $swaps { puts $stream "$name $cells" }
+close $stream
+note [format "top_vt_eco: %d swaps taken back, %d stand: setup %.1f ps, hold %.1f ps" $restored \
+  [dict size $swaps] [sta::worst_slack -max] [sta::worst_slack -min]]
+close $report
+write_db [expr {$step eq "hold_shift" ? $output : $swapped}]
