@@ -181,15 +181,26 @@ ir-top-cells:
 
 # The bank's power and drop in the bench window with the most SRAM activity
 # at u_bank0 (about 90% of writes, 56% of reads), from a copy of the bank's
-# configuration with that window as its workload
-ir-peak: bank-route
-	mkdir -p build/ir
+# configuration with that window as its workload. Then the top's drop on
+# each net with that bank at each of the eight placements in turn, and the
+# sum of both levels per rail.
+# The two nets' sessions run side by side, each about 8 GB and 20 minutes.
+IR_PEAK := build/checks/ir_peak
+IR_PEAK_SESSION := IR_PEAK_OUT=$(IR_PEAK) IR_PEAK_ODB=$(TOP_RESULTS)/6_final.odb \
+	openroad -no_init -no_splash -threads 2 -exit checks/ir_peak.tcl
+ir-peak: bank-route top-route
+	mkdir -p build/ir $(IR_PEAK)
 	{ cat signoff/cre_bank.toml; printf '\n[power]\nworkload = "test=resets"\nfrom_ns = 3190\nto_ns = 3222\n'; } > build/ir/cre_bank_peak.toml
 	$(SIGNOFF) run build/ir/cre_bank_peak.toml -j $(JOBS) --only power,ir --out build/signoff/cre_bank.peak
+	$(PYTHON) checks/ir_peak.py prepare --out $(IR_PEAK) --bank-peak build/signoff/cre_bank.peak
+	IR_PEAK_NET=VDD $(IR_PEAK_SESSION) > $(IR_PEAK)/VDD.log 2>&1 & power=$$!; \
+	IR_PEAK_NET=VSS $(IR_PEAK_SESSION) > $(IR_PEAK)/VSS.log 2>&1; ground=$$?; \
+	wait $$power && [ $$ground = 0 ] || { tail -n 3 $(IR_PEAK)/VDD.log $(IR_PEAK)/VSS.log; exit 1; }
+	$(PYTHON) checks/ir_peak.py report --out $(IR_PEAK)
 
 # Every level to GDS, then sign-off and the project's own checks. A failing
 # check does not stop the others, and fails the target at the end.
-SIGNOFF_STEPS := signoff-bank signoff-top ir-sum ir-top-cells flat-timing latency-report port-budgets clock-report \
+SIGNOFF_STEPS := signoff-bank signoff-top ir-sum ir-top-cells ir-peak flat-timing latency-report port-budgets clock-report \
 	scan-shift slvt-share four-state handoff
 signoff:
 	$(MAKE) bank-route bank-views

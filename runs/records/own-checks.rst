@@ -74,6 +74,13 @@ a non-zero exit. The broken inputs lived under ``build/`` and are not kept.
        output budget alone would pass banks 0, 2, 3, 4, 5 and 7;
        ``bank_budget_unparsed.sdc`` (an output budget on a
        ``get_pins`` object): "unparsed budget line", exit 1
+   * - ``flow/scripts/fit_layer_rc.py``
+     - T4: 35,505 signal nets fitted, median extracted over estimated wire
+       capacitance 1.01 (1.02 with the platform's figures)
+     - ``tests/cases/fit_layer_rc/tiny.def`` with ``missing_net.spef`` (a
+       net that the DEF lacks): "1 SPEF nets not in the DEF", exit 1; a
+       missing file, an unparsed ``*CAP`` line, an unknown via, an empty fit
+       and a fitted capacitance of zero each exit 1
    * - ``model/run_models.sh``
      - both models pass
      - copies with the presence bits kept over a mask clear, no credit for a
