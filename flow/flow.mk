@@ -223,7 +223,7 @@ $(TOP_BUILD)/eco.sum: $(TOP_BUILD)/droute.done FORCE
 
 $(TOP_BUILD)/eco.done: $(TOP_BUILD)/eco.sum
 	$(call orfs,cre_top,run RUN_SCRIPT=$(abspath flow/scripts/top_route_eco.tcl) RUN_LOG_NAME_STEM=5_4_route_eco)
-	$(foreach step,extract setup hold_func hold_shift,$(call orfs,cre_top,run RUN_SCRIPT=$(abspath flow/scripts/top_vt_eco.tcl) \
+	$(foreach step,extract setup hold_func setup_check hold_shift,$(call orfs,cre_top,run RUN_SCRIPT=$(abspath flow/scripts/top_vt_eco.tcl) \
 		RUN_LOG_NAME_STEM=5_5_vt_eco_$(step) ECO_STEP=$(step)) &&) true
 	grep -h "top_vt_eco:" $(TOP_BUILD)/reports/asap7/cre_top/base/5_5_vt_eco_*.rpt
 	touch $@

@@ -13,11 +13,16 @@
 # reference sat 25 ps early at FF (hold -25.3 ps on T4's src_chunk[108],
 # +0.0 ps at sign-off).
 #   extract  the routed layout's SPEF
-#   setup    SS in func: a swap stands where its endpoint gains and hold at
-#            SS keeps its floor
-#   hold     FF in func, then in shift: swaps on paths under the hold floor
-#            are taken back
-# It does nothing where the routed layout meets setup at SS.
+#   setup        SS in func: a swap stands where its endpoint gains and hold
+#                at SS keeps its floor
+#   hold_func    FF in func: swaps on paths under the hold floor are taken
+#                back, and cells on paths that still miss it are swapped to a
+#                slower flavour where their endpoint gains
+#   setup_check  SS in func: slower swaps on paths under the setup margin are
+#                taken back
+#   hold_shift   FF in shift: swaps on paths under the hold floor are taken
+#                back
+# It changes nothing where the routed layout meets both checks.
 
 set input $::env(RESULTS_DIR)/5_4_route_eco.odb
 set swapped $::env(RESULTS_DIR)/5_5_vt_eco.odb
@@ -38,6 +43,7 @@ if {$step eq "extract"} {
 switch -glob $step {
   setup { set corner slow; set mode func; set database $input }
   hold_func { set corner fast; set mode func; set database $swapped }
+  setup_check { set corner slow; set mode func; set database $swapped }
   hold_shift { set corner fast; set mode shift; set database $swapped }
   default { error "top_vt_eco: unknown ECO_STEP $step" }
 }
@@ -60,9 +66,11 @@ proc note {text} {
 note [format "top_vt_eco: %s, %s in %s: setup %.1f ps, hold %.1f ps" $step $corner $mode \
   [sta::worst_slack -max] [sta::worst_slack -min]]
 
-# Faster flavour of a cell, if the library has it
-proc faster {cell} {
-  foreach {from to} {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} {
+# Faster or slower flavour of a cell, if the library has it
+proc faster {cell} { flavour $cell {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} }
+proc slower {cell} { flavour $cell {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} }
+proc flavour {cell steps} {
+  foreach {from to} $steps {
     if {[string match *$from $cell]} {
       set name [string range $cell 0 end-[string length $from]]$to
       if {[get_lib_cells -quiet */$name] ne ""} { return $name }
@@ -127,7 +135,7 @@ if {$step eq "setup"} {
   exit
 }
 
-# Hold at FF: swaps on paths under the floor are taken back
+# Swaps so far, each with the cell it replaced
 set swaps [dict create]
 set stream [open $list]
 while {[gets $stream line] >= 0} {
@@ -135,20 +143,34 @@ while {[gets $stream line] >= 0} {
   dict set swaps $name [list $cell $target]
 }
 close $stream
-set floor [expr {min([sta::worst_slack -min], $hold_floor)}]
-set restored 0
-for {set round 1} {$round <= 20} {incr round} {
-  set back 0
+
+# Cells on the paths under a slack, read out before any swap
+proc cells_on_paths {side slack} {
   set names {}
-  foreach end [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 -slack_max $floor] {
+  foreach end [find_timing_paths -path_delay $side -group_path_count 500 -endpoint_path_count 1 -slack_max $slack] {
     foreach point [get_property $end points] {
       set pin [get_pins -quiet [get_property $point pin]]
       if {$pin ne ""} { lappend names [get_full_name [get_cells -of_objects $pin]] }
     }
   }
-  foreach name [lsort -unique $names] {
+  return [lsort -unique $names]
+}
+
+# Swaps on paths under the floor go back; at SS only the slower ones
+if {$step eq "setup_check"} {
+  set side max
+  set floor $::env(VT_ECO_SETUP_MARGIN)
+} else {
+  set side min
+  set floor [expr {min([sta::worst_slack -min], $hold_floor)}]
+}
+set restored 0
+for {set round 1} {$round <= 20} {incr round} {
+  set back 0
+  foreach name [cells_on_paths $side $floor] {
     if {![dict exists $swaps $name]} continue
     lassign [dict get $swaps $name] cell target
+    if {$side eq "max" && [faster $target] ne $cell} continue
     replace_cell [get_cells $name] $cell
     dict unset swaps $name
     incr back
@@ -157,10 +179,55 @@ for {set round 1} {$round <= 20} {incr round} {
   incr restored $back
   if {$back == 0} break
 }
+
+# Hold misses left at FF in func: slower flavours along their paths
+set slowed 0
+if {$step eq "hold_func"} {
+  for {set round 1} {$round <= 10} {incr round} {
+    set missing {}
+    foreach end [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max $hold_floor] {
+      set drivers {}
+      foreach point [get_property $end points] {
+        set pin [get_pins -quiet [get_property $point pin]]
+        if {$pin ne "" && [get_property $pin direction] eq "output"} {
+          lappend drivers [get_full_name [get_cells -of_objects $pin]]
+        }
+      }
+      lappend missing [list [get_full_name [get_property $end endpoint]] $drivers]
+    }
+    set gained 0
+    foreach entry $missing {
+      lassign $entry endpoint_name drivers
+      set endpoint [get_pins -quiet $endpoint_name]
+      if {$endpoint eq ""} { set endpoint [get_ports $endpoint_name] }
+      foreach name $drivers {
+        set slack [get_property $endpoint slack_min]
+        if {$slack >= $hold_floor} break
+        if {[dict exists $swaps $name]} continue
+        set instance [get_cells $name]
+        set cell [get_property $instance ref_name]
+        set target [slower $cell]
+        if {$target eq ""} continue
+        replace_cell $instance $target
+        set after [get_property $endpoint slack_min]
+        if {$after <= $slack} {
+          replace_cell $instance $cell
+          continue
+        }
+        dict set swaps $name [list $cell $target]
+        incr slowed
+        incr gained
+        note [format "top_vt_eco: %s %s to %s, %s %.1f to %.1f ps" $name $cell $target $endpoint_name $slack $after]
+      }
+    }
+    if {$gained == 0} break
+  }
+}
+
 set stream [open $list w]
 dict for {name cells} $swaps { puts $stream "$name $cells" }
 close $stream
-note [format "top_vt_eco: %d swaps taken back, %d stand: setup %.1f ps, hold %.1f ps" $restored \
-  [dict size $swaps] [sta::worst_slack -max] [sta::worst_slack -min]]
+note [format "top_vt_eco: %d swaps taken back, %d slower, %d stand: setup %.1f ps, hold %.1f ps" $restored \
+  $slowed [dict size $swaps] [sta::worst_slack -max] [sta::worst_slack -min]]
 close $report
 write_db [expr {$step eq "hold_shift" ? $output : $swapped}]
