@@ -216,15 +216,18 @@ $(TOP_BUILD)/droute.done: $(TOP_BUILD)/droute.sum
 	touch $@
 
 # Top route repair of any net that detailed routing left with violations,
-# then the Vt swap of the last setup misses, a session a step
+# then the Vt swap of the last setup misses, a session a step. Its margins:
+# setup at SS to 5 ps, and no swap that takes hold at FF under 2 ps or under
+# what it was.
+TOP_VT_ECO := VT_ECO_SETUP_MARGIN=5 VT_ECO_HOLD_FLOOR=2
 $(TOP_BUILD)/eco.sum: $(TOP_BUILD)/droute.done FORCE
 	@python3 flow/stamp.py $@ $(TOP_BUILD)/droute.sum flow/scripts/top_route_eco.tcl flow/scripts/top_vt_eco.tcl \
-		flow/cre_top/config.mk constraints/cre_top.sdc
+		constraints/cre_top.sdc --var 'TOP_VT_ECO=$(TOP_VT_ECO)'
 
 $(TOP_BUILD)/eco.done: $(TOP_BUILD)/eco.sum
 	$(call orfs,cre_top,run RUN_SCRIPT=$(abspath flow/scripts/top_route_eco.tcl) RUN_LOG_NAME_STEM=5_4_route_eco)
 	$(foreach step,extract setup hold_func setup_check hold_shift,$(call orfs,cre_top,run RUN_SCRIPT=$(abspath flow/scripts/top_vt_eco.tcl) \
-		RUN_LOG_NAME_STEM=5_5_vt_eco_$(step) ECO_STEP=$(step)) &&) true
+		RUN_LOG_NAME_STEM=5_5_vt_eco_$(step) ECO_STEP=$(step) $(TOP_VT_ECO)) &&) true
 	grep -h "top_vt_eco:" $(TOP_BUILD)/reports/asap7/cre_top/base/5_5_vt_eco_*.rpt
 	touch $@
 

@@ -100,11 +100,6 @@ export POST_CTS_TCL = $(CRE_SCRIPTS)/top_post_cts.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(CRE_SCRIPTS)/top_pre_grt.tcl
 export POST_GLOBAL_ROUTE_TCL = $(CRE_SCRIPTS)/top_post_grt.tcl
 
-# Vt swap after routing (top_vt_eco.tcl): setup at SS to a 5 ps margin,
-# and no swap that takes hold at FF under 2 ps or under what it was
-export VT_ECO_SETUP_MARGIN = 5
-export VT_ECO_HOLD_FLOOR = 2
-
 # ASAP7's technology LEF states no antenna rules, so there is nothing to repair.
 export SKIP_ANTENNA_REPAIR = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
