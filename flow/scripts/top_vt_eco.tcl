@@ -15,13 +15,14 @@
 #   extract  the routed layout's SPEF
 #   setup        SS in func: a swap stands where its endpoint gains and hold
 #                at SS keeps its floor
-#   hold_func    FF in func: swaps on paths under the hold floor are taken
-#                back, and cells on paths that still miss it are swapped to a
-#                slower flavour where their endpoint gains
-#   setup_check  SS in func: slower swaps on paths under the setup margin are
+#   hold_func    FF in func: setup swaps on paths under the hold floor are
+#                taken back; on paths that still miss it, cells are swapped
+#                to a slower flavour, and the capturing register to any
+#                flavour, where their endpoint gains
+#   setup_check  SS in func: hold swaps on paths under the setup margin are
 #                taken back
-#   hold_shift   FF in shift: swaps on paths under the hold floor are taken
-#                back
+#   hold_shift   FF in shift: setup swaps on paths under the hold floor are
+#                taken back
 # It changes nothing where the routed layout meets both checks.
 
 set input $::env(RESULTS_DIR)/5_4_route_eco.odb
@@ -118,7 +119,7 @@ if {$step eq "setup"} {
           replace_cell $instance $cell
           continue
         }
-        dict set swaps $name [list $cell $target]
+        dict set swaps $name [list $cell $target setup]
         incr gained
         note [format "top_vt_eco: %s %s to %s, %s %.1f to %.1f ps" $name $cell $target $endpoint_name $slack $after]
       }
@@ -139,8 +140,8 @@ if {$step eq "setup"} {
 set swaps [dict create]
 set stream [open $list]
 while {[gets $stream line] >= 0} {
-  lassign $line name cell target
-  dict set swaps $name [list $cell $target]
+  lassign $line name cell target purpose
+  dict set swaps $name [list $cell $target $purpose]
 }
 close $stream
 
@@ -156,12 +157,14 @@ proc cells_on_paths {side slack} {
   return [lsort -unique $names]
 }
 
-# Swaps on paths under the floor go back; at SS only the slower ones
+# Swaps made for the other check go back from paths under the floor
 if {$step eq "setup_check"} {
   set side max
+  set other hold
   set floor $::env(VT_ECO_SETUP_MARGIN)
 } else {
   set side min
+  set other setup
   set floor [expr {min([sta::worst_slack -min], $hold_floor)}]
 }
 set restored 0
@@ -169,8 +172,8 @@ for {set round 1} {$round <= 20} {incr round} {
   set back 0
   foreach name [cells_on_paths $side $floor] {
     if {![dict exists $swaps $name]} continue
-    lassign [dict get $swaps $name] cell target
-    if {$side eq "max" && [faster $target] ne $cell} continue
+    lassign [dict get $swaps $name] cell target purpose
+    if {$purpose ne $other} continue
     replace_cell [get_cells $name] $cell
     dict unset swaps $name
     incr back
@@ -193,7 +196,10 @@ if {$step eq "hold_func"} {
           lappend drivers [get_full_name [get_cells -of_objects $pin]]
         }
       }
-      lappend missing [list [get_full_name [get_property $end endpoint]] $drivers]
+      set endpoint_pin [get_property $end endpoint]
+      set capture [get_cells -quiet -of_objects [get_pins -quiet [get_full_name $endpoint_pin]]]
+      if {$capture ne ""} { lappend drivers [get_full_name $capture] }
+      lappend missing [list [get_full_name $endpoint_pin] $drivers]
     }
     set gained 0
     foreach entry $missing {
@@ -206,15 +212,26 @@ if {$step eq "hold_func"} {
         if {[dict exists $swaps $name]} continue
         set instance [get_cells $name]
         set cell [get_property $instance ref_name]
-        set target [slower $cell]
-        if {$target eq ""} continue
-        replace_cell $instance $target
-        set after [get_property $endpoint slack_min]
-        if {$after <= $slack} {
-          replace_cell $instance $cell
-          continue
+        if {$name eq [lindex $drivers end]} {
+          set targets [list [slower $cell] [faster $cell] [slower [slower $cell]] [faster [faster $cell]]]
+        } else {
+          set targets [list [slower $cell]]
         }
-        dict set swaps $name [list $cell $target]
+        set best $slack
+        set target {}
+        foreach candidate $targets {
+          if {$candidate eq ""} continue
+          replace_cell $instance $candidate
+          set after [get_property $endpoint slack_min]
+          if {$after > $best} {
+            set best $after
+            set target $candidate
+          }
+        }
+        replace_cell $instance [expr {$target eq "" ? $cell : $target}]
+        if {$target eq ""} continue
+        set after $best
+        dict set swaps $name [list $cell $target hold]
         incr slowed
         incr gained
         note [format "top_vt_eco: %s %s to %s, %s %.1f to %.1f ps" $name $cell $target $endpoint_name $slack $after]
@@ -227,7 +244,7 @@ if {$step eq "hold_func"} {
 set stream [open $list w]
 dict for {name cells} $swaps { puts $stream "$name $cells" }
 close $stream
-note [format "top_vt_eco: %d swaps taken back, %d slower, %d stand: setup %.1f ps, hold %.1f ps" $restored \
+note [format "top_vt_eco: %d swaps taken back, %d for hold, %d stand: setup %.1f ps, hold %.1f ps" $restored \
   $slowed [dict size $swaps] [sta::worst_slack -max] [sta::worst_slack -min]]
 close $report
 write_db [expr {$step eq "hold_shift" ? $output : $swapped}]
