@@ -22,10 +22,13 @@ proc slew_repair_violators {} {
     if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} continue
     incr pins
     set pin [get_pins -quiet $name]
-    if {$pin eq ""} {
+    if {$pin ne ""} {
+      set net [get_nets -of_objects $pin]
+    } elseif {[get_ports -quiet $name] ne ""} {
+      set net [get_nets -quiet $name]
+    } else {
       error "top_slew_repair: cannot find the pin $name of a violation"
     }
-    set net [get_nets -of_objects $pin]
     if {$net ne ""} { dict set nets [get_full_name $net] 1 }
   }
   return [list $pins [dict keys $nets]]
@@ -33,13 +36,16 @@ proc slew_repair_violators {} {
 
 set_dont_use $::env(DONT_USE_CELLS)
 
-# Long nets into the banks
+# Long nets
 # On the long two-pin nets from the band into row C, the routed layout read
 # up to 1.7 times the global route's slew estimate in run T4 (u_bank7's
 # wr_data[93]: 189.5 ps estimated, 323.4 ps extracted, with the wire's R and
 # C within 20% of the estimate), so that 121 bank inputs ended over the
-# 200 ps limit while none was over it here. Every net into a bank whose
-# estimate reads over 110 ps is buffered at 60 um with a 45% slew margin.
+# 200 ps limit while none was over it here. In T5, with the bank nets
+# buffered, 15 pins of long nets between the top's own cells came out over
+# their 320 ps the same way (worst 392 ps). Every net whose estimate reads
+# over 55% of its limit (110 ps at a bank input, 176 ps elsewhere) is
+# buffered at 60 um with a 45% slew margin.
 proc slew_repair_bank_nets {threshold} {
   set nets {}
   foreach pin [get_pins -quiet -filter "direction==input" u_bank*/*] {
@@ -55,6 +61,11 @@ proc slew_repair_bank_nets {threshold} {
 estimate_parasitics -global_routing
 set nets [slew_repair_bank_nets 110]
 puts "top_slew_repair: [llength $nets] nets into the banks over 110 ps on the global route"
+set_max_transition 176 [current_design]
+lassign [slew_repair_violators] pins others
+set_max_transition 100000 [current_design]
+set nets [lsort -unique [concat $nets $others]]
+puts "top_slew_repair: [llength $others] nets over 176 ps, [llength $nets] nets in all"
 if {[llength $nets] > 0} {
   set_dont_touch [get_nets *]
   foreach net $nets { unset_dont_touch [get_nets $net] }
