@@ -232,8 +232,13 @@ its second, T2 (records in ``runs/``).
        on ``VSS`` at the one terminal it gives each bank's whole current, and
        the top's own cells 1.26% and 1.25%, fed from bumps at a 40 um pitch
        per rail (110 on ``VDD`` and 105 on ``VSS``, on M9). With the bank's
-       0.56% the sum is under 3% on both rails. The top has not been run
-       with one bank at peak.
+       0.56% the sum is under 3% on both rails. T5, with one bank at its
+       peak window (75.84 mW, bank drop 0.72% on ``VDD`` and 0.63% on
+       ``VSS``) and each bank's current drawn at its taps as the bank's own
+       solution spreads it (``checks/ir_peak.tcl``): ``VDD`` sums to 2.85% at
+       worst (bank 2), ``VSS`` to 3.43 to 4.21% at banks 0, 1, 2 and 5, over
+       3%. Row A's bottom ``VSS`` stripes lie about 20 um from the nearest
+       ``VSS`` bump. The grid is not yet sized for the peak case.
    * - R-11
      - Flat slack of the farthest bank
      - T1: bank 6 (C0) -112.6 ps of setup at the slow corner from R2 to its
@@ -243,7 +248,10 @@ its second, T2 (records in ``runs/``).
        into bank 6 is +145.2 ps, into bank 7 +114.9 ps, the worst bank edge.
        T4 (banks' clock balanced to their insertion): flat setup into bank 6
        +177.3 ps and out of it +144.2 ps; the worst bank edge is bank 1's
-       outputs at +68.6 ps (``ctl_busy`` into the idle flag).
+       outputs at +68.6 ps (``ctl_busy`` into the idle flag). T5: flat
+       timing met (setup +6.5 ps, hold +0.2 ps); the worst bank edge is
+       bank 1's outputs at +94.4 ps, and bank 6 takes its inputs with
+       +204.2 ps.
    * - R-08
      - The top's share of the drop with the bump pitch used
      - T1 read 9.35% on ``VSS`` at one rail of the band's top row, which lay
@@ -253,7 +261,12 @@ its second, T2 (records in ``runs/``).
        the 2.0% share. At a bank the solver's single terminal for the bank's
        whole current reads 2.75%, which the layout does not have. T4: the
        top's own cells 1.38% on ``VDD`` and 1.08% on ``VSS``; the terminals
-       read the same 2.75% and 2.59%.
+       read the same 2.75% and 2.59%. T5: the top's own cells 1.30% and
+       1.03%. The solver joins all of a bank's supply pin shapes at their
+       middles to one node that draws the bank's whole current, so its
+       figure at a bank is that node's; drawn at the bank's taps instead,
+       the top's drop at the banks' pins is 1.26 to 2.13% on ``VDD`` and 1.68
+       to 3.58% on ``VSS`` with one bank at its peak (R-19).
    * - R-09
      - The crossbar band's congestion and height
      - The band is 50.059 um high. The final global route of T1 had no

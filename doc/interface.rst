@@ -592,10 +592,26 @@ beside the true view): each input's setup check is raised to 400 ps less the
 bank's mean insertion and the top's 30 ps of uncertainty, each hold check to
 the insertion plus 25 ps less the 8 ps of hold uncertainty, and at the slow
 corner each output's delay from ``clk`` to the insertion plus what its budget
-leaves of the cycle (400 ps, and 220 ps for ``ctl_busy``). Scan
-pins keep their true setup checks and delays, since they switch at speed only
-in ``shift``. Sign-off and flat timing read the true views, and
+leaves of the cycle (400 ps, and 220 ps for ``ctl_busy``). Scan inputs
+are raised like every other input, since the bank's own timing holds them to
+the same budget in ``func``. Scan outputs keep their true delays, and
+``scan_en`` and ``test_mode``, which change only between modes, their true
+setup checks. Sign-off and flat timing read the true views, and
 ``checks/port_budgets.tcl`` judges the budgets on the routed design.
+
+A Liberty view gives each output one arc from ``clk``, and the model takes
+it from the output's latest path without derate. At the fast corner the top
+times hold with that arc, so the fast view (true and budget alike) has each
+output's tables moved down to its earliest path, measured without derate at
+20 ps of ``clk`` slew. In R6's view this lowered 142 tables by up to
+19.4 ps. The top's setup at FF, which has hundreds of picoseconds to spare,
+is the only check that reads it optimistically.
+
+Chains 1 to 3 of a bank loop through the top: ``scan_out[j]`` drives
+``scan_in[j+1]`` over a top wire with no register between. The earliest
+path to ``scan_in[2]`` therefore starts at the bank's own last flop of chain
+1, and only the top's wire (and any hold buffer on it) keeps it 25 ps after
+the mean clock arrival.
 
 The split gives the top 600 ps of the cycle because its longest path into a
 bank, R2 to the farthest bank pin, runs 219 um of buffered broadcast net. In run T2, flat setup from
@@ -613,10 +629,11 @@ register, 121 ps after the mean clock arrival at SS in R5's view at its
 lightest load and 143 ps at the 10 fF load. The top therefore gets 780 ps,
 and the bank keeps 190 ps after the 30 ps of uncertainty.
 
-The measured figures of T4 (``make port-budgets`` on T4's sign-off netlists
-and parasitics at commit 62424f5, flat, mode ``func``) do not yet meet the
-budgets at every placement. The worst pin of each kind is named; an output's
-figure is the one with the least room to its own budget.
+The measured figures of T5 (``make port-budgets`` on T5's sign-off netlists
+and parasitics at commit 50c3d0b, flat, mode ``func``) meet the budgets at
+every placement but the input minimum at banks 6 and 7. The worst pin of
+each kind is named; an output's figure is the one with the least room to its
+own budget.
 
 .. list-table::
    :header-rows: 1
@@ -628,56 +645,55 @@ figure is the one with the least room to its own budget.
      - Output max at SS (600; ``ctl_busy`` 780)
      - Bank's mean arrival at SS
    * - 0
-     - 528.6 (``wr_data[450]``)
-     - 7.5 (``scan_in[2]``)
-     - 469.7 (``out_valid``)
-     - 676.1 ps
-   * - 1
-     - 394.0 (``wr_data[442]``)
-     - 8.3 (``scan_in[2]``)
-     - 709.6 (``ctl_busy``)
-     - 675.6 ps
-   * - 2
-     - 553.5 (``wr_data[409]``)
-     - 7.5 (``scan_in[2]``)
-     - 536.3 (``out_valid``)
-     - 678.7 ps
-   * - 3
-     - 516.8 (``wr_data[453]``)
-     - 7.4 (``scan_in[2]``)
-     - 415.4 (``out_valid``)
-     - 676.8 ps
-   * - 4
-     - 411.0 (``wr_data[409]``)
-     - 8.1 (``scan_in[2]``)
-     - 289.6 (``out_valid``)
+     - 531.8 (``scan_in[0]``)
+     - 25.4 (``scan_in[3]``)
+     - 440.0 (``out_valid``)
      - 677.1 ps
+   * - 1
+     - 459.3 (``wr_data[375]``)
+     - 27.1 (``scan_in[3]``)
+     - 684.5 (``ctl_busy``)
+     - 656.2 ps
+   * - 2
+     - 574.0 (``wr_data[371]``)
+     - 25.7 (``scan_in[3]``)
+     - 488.2 (``out_valid``)
+     - 672.9 ps
+   * - 3
+     - 491.7 (``wr_data[371]``)
+     - 25.3 (``scan_in[3]``)
+     - 424.4 (``out_valid``)
+     - 677.6 ps
+   * - 4
+     - 470.9 (``wr_data[371]``)
+     - 26.8 (``scan_in[3]``)
+     - 276.2 (``out_valid``)
+     - 658.0 ps
    * - 5
-     - 553.5 (``wr_data[447]``)
-     - 7.4 (``scan_in[2]``)
-     - 380.2 (``out_valid``)
-     - 679.5 ps
+     - 564.4 (``wr_data[371]``)
+     - 25.6 (``scan_in[3]``)
+     - 467.2 (``out_valid``)
+     - 672.3 ps
    * - 6
-     - 644.6 (``scan_in[0]``)
-     - 6.4 (``scan_in[2]``)
-     - 649.8 (``ctl_busy``)
-     - 690.9 ps
+     - 581.2 (``wr_data[371]``)
+     - 24.3 (``scan_in[3]``)
+     - 659.0 (``ctl_busy``)
+     - 691.1 ps
    * - 7
-     - 537.4 (``wr_data[409]``)
-     - 6.7 (``scan_in[2]``)
-     - 555.5 (``ctl_busy``)
-     - 699.0 ps
+     - 534.8 (``wr_data[358]``)
+     - 24.5 (``scan_in[3]``)
+     - 368.7 (``out_valid``)
+     - 701.0 ps
 
-At SS every placement meets its budgets but bank 6, whose ``scan_in[0]``
-arrives 44.6 ps late; the budget views keep the scan pins' setup checks
-true (they switch at speed only in ``shift``), so the top's repair does not
-see this budget. The input minimum misses at every bank on ``scan_in[2]``,
-which the top feeds from its chain flops beside the bank. The banks' mean
-arrivals now lie within 23.4 ps of each other (131 ps in T2). The check
-names only the worst pin of each kind, so where that pin is a scan input
-(bank 6's input maximum, every bank's input minimum at FF) whether a
-functional input misses too is not shown. ``ctl_busy`` takes up to 709.6 ps
-(bank 1) of its 780 ps.
+The input minimum misses by 0.7 ps at bank 6 and 0.5 ps at bank 7, on
+``scan_in[3]``, the loop-back from the bank's own ``scan_out[2]``. T4 had
+missed it by 16.7 to 18.6 ps at every bank on ``scan_in[2]``, before the
+fast view carried the earliest clock-to-output. The top's repair meets the
+budget view's hold with its 15 ps margin at global route, and the routed
+wire came out a little faster. ``ctl_busy`` takes up to 684.5 ps (bank 1)
+of its 780 ps. The check names only the worst pin of each kind, so where
+that pin is a scan input, whether a functional input is close too is not
+shown.
 
 
 Scan ports

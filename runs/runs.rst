@@ -222,7 +222,37 @@ the RTL and flow the run was made from.
      - 0
      - 4,492
      - 62424f5
+   * - T5
+     - cre_top
+     - global route and repair, twice, with the nets into the banks buffered
+     - +8.2 (budget views)
+     - 0
+     - +15.0 (633 more buffers; 6,110 after the tree)
+     - 0
+     - not routed
+     - not measured
+     - f35fd9c
+   * - T5
+     - cre_top
+     - detailed route, extracted, true views, before and after the Vt swap
+     - -14.6 to +5.8
+     - not read
+     - -4.8 to +2.0
+     - 0
+     - 0
+     - not measured
+     - 09f7fc0
+   * - T5
+     - cre_top
+     - GDS, full sign-off (true views)
+     - +6.5 (``u_regs.mask[0]`` to a port register of source 0)
+     - 0
+     - +2.3 (at FF, ``src_data[254]`` into a port register of source 3)
+     - 0
+     - 0
+     - 4,645
+     - 50c3d0b
 
-Records of these runs are in ``runs/records/``. Layout pictures are in
-``runs/pictures/`` (blue cells, dark blue flops, grey SRAMs, green banks,
+Records of these runs are in ``runs/records/``. Layout pictures (the top's
+of T5, the bank's of R6) are in ``runs/pictures/`` (blue cells, dark blue flops, grey SRAMs, green banks,
 pink the sequencer's notch, red signal pins).

@@ -63,6 +63,12 @@ a non-zero exit. The broken inputs lived under ``build/`` and are not kept.
        top's 2.0% on ``VSS``
      - hand-written solutions in ``tests/cases/ir_top_cells/``: a cell at
        21 mV (3.00%), a voltage that cannot be read, a missing folder
+   * - ``checks/ir_peak.py``, ``checks/ir_peak.tcl``
+     - T4: ``VDD`` within 3% at all eight placements (worst 2.84%),
+       ``VSS`` over 3% at banks 0, 1, 2 and 5 (worst 4.31%)
+     - ``tests/cases/ir_peak/truncated_instances.tsv`` (a power table cut
+       mid-line): "line 5: 4 fields, not 6", exit 1; a bank peak run that
+       does not exist: exit 1
    * - ``checks/port_budgets.tcl``
      - T2: fails at seven placements (run table, T2); the figures of later
        runs are in the interface specification
