@@ -135,7 +135,9 @@ the same estimate error as T4's bank nets. ``top_slew_repair.tcl`` now
 treats every net over 55% of its limit as the bank nets are (commit
 fde81e5). A trial from T5's tree to global route (``build/exp/t6``) buffered
 1,166 such nets besides the 1,215 bank nets, 3,010 buffers, and the gate
-read setup +7.3 ps and hold +15.0 ps. It was not signed off in this run.
+read setup +7.3 ps and hold +15.0 ps. Its detailed route was killed after
+32 minutes (signal 9, 18 GB, while the peak IR sessions ran beside it), so
+the change is judged at global route only.
 
 Not checked: ``make signoff`` did not run from a clean checkout in one go;
 the stages ran one at a time at the commits named above. The eco and final

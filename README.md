@@ -70,9 +70,9 @@ The test command is `make ci`, which `.ci/run` calls. It runs, side by side,
   placed databases, the floorplan and scan check (`flow/check_floorplan.py`)
   and the four-state simulation.
 
-It passed in 18 minutes on a clean clone of commit 62424f5 (empty HOME), while
-the top's final stage and then its sign-off run used up to eight threads of
-the machine.
+It passed in 21 minutes on a clean clone of commit 5372890 (empty HOME), while
+a sign-off run of the top's clock checks used two more threads of the
+machine.
 
 `make signoff` builds both levels to GDS (about an hour and a half on eight threads
 for the top in T5, of which global route 17 minutes and detailed route 47), then runs
