@@ -131,7 +131,8 @@ Closed:
 - Own checks on T5: flat timing (setup +6.5 ps at SS, hold +0.2 ps at FF),
   latency report, scan shift through all 13 chains, SLVT share, clock report,
   the top's drop at its own cells and the four-state simulation pass; the
-  floorplan check passes in CI.
+  floorplan check passes in CI. `make handoff` built the package from T5's
+  and R6's databases (35 files in its manifest, commit 50c3d0b).
 
 Open (each miss with its figure and cause is in `signoff/pending`):
 
