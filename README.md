@@ -19,7 +19,8 @@ f35fd9c through detailed route, its route repair, Vt swap and final stage of
 commit 09f7fc0), whose full `signoff run` at commit 50c3d0b ends in
 `SIGNOFF FAIL` with 26 checks passing: timing (setup and hold, every corner
 and mode) now passes, clock slew fails at six clock pins (a row in
-`signoff/pending` since that run), and slew (15 pins), the IR drop (a
+`signoff/pending` since that run; `signoff run --only clocks` at 5372890
+reads it as open), and slew (15 pins), the IR drop (a
 `tool:` row) and the record stay open. The RTL is frozen as of
 commit 4954fa1. Each figure names its run (records in `runs/`); "T5" figures
 come from that sign-off run and the own checks run on its outputs.
