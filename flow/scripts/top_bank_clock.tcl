@@ -126,6 +126,11 @@ puts [format "top_bank_clock: bank insertion %.1f ps at SS, %.1f ps at FF" $inse
 # net, loads over 80 um from the driver are grouped by place, and each
 # group gets a buffer halfway. A buffer at the group itself would leave the
 # whole wire on one input, and a chain of them made those leaves 50 ps late.
+# In run T6 the tree builder's leaf clknet_leaf_176_clk, a BUFx16f at
+# (293.8, 130.4) um, drove 20 registers from x = 227 to 334 um; the five at
+# x = 227 um, 67 um away, reached 78.9 ps of slew at TT against 60. On a
+# net of registers only, the rule starts at 50 um (21 registers on 15 nets
+# of T6's tree).
 set hubs 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
@@ -141,11 +146,12 @@ foreach net [$block getNets] {
   set driver_y [cbt_um $y]
   set places {}
   set all_buffers 1
+  set no_buffers 1
   foreach load $loads {
     lassign [[$load getInst] getLocation] x y
     set pin [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
     lappend places [list $pin [cbt_um $x] [cbt_um $y]]
-    if {![string match BUF* [[[$load getInst] getMaster] getName]]} { set all_buffers 0 }
+    if {[string match BUF* [[[$load getInst] getMaster] getName]]} { set no_buffers 0 } else { set all_buffers 0 }
   }
 
   # Groups of loads, each within 40 um of its first member
@@ -155,7 +161,7 @@ foreach net [$block getNets] {
     set far 50.0
     set share 1.0
   } else {
-    set far 80.0
+    set far [expr {$no_buffers ? 50.0 : 80.0}]
     set share 0.5
     foreach place $places {
       lassign $place pin x y

@@ -10,6 +10,107 @@
 # -102.0 ps before the hold repair to -529.1 ps after it. The second round
 # buffers those nets and repairs timing once more on the new routes.
 set ::top_post_grt_dir [file dirname [info script]]
+
+# Bank clocks on the global route
+# top_bank_clock.tcl balances the banks' clk pins on placement estimates.
+# In run T6 they stood within 8 ps of one another there, but the branches
+# that cross row B into row C took longer routes: routed, bank 6's clk pin
+# was clocked 33 ps and bank 7's 62 ps after those of banks 0 to 5, which
+# stood within 5 ps of one another, and the global route already read +38
+# and +56 ps (u_bank7_clk_397_n25502, 97 um between its pins, came to
+# 41.6 fF routed, where a straight M7 wire has 17). Row C's inputs then
+# lost that much hold at the bank's registers (bank 6's wr_data[117] had
+# 24.9 ps at FF against its 25 ps minimum). Here each clk pin is brought
+# to the median of the eight on the global route, by taking padding
+# buffers out of its branch or adding them at its head. The median is the
+# reference, not the top's registers: the global route reads their leaf
+# nets 55 ps later than the layout does (T6), the banks' pins against one
+# another within 10 ps of it.
+source /opt/signoff/sdc.tcl
+proc top_bank_clock_arrivals {} {
+  # Arrivals are read only after a timing update
+  sta::worst_slack_cmd max
+  set arrivals {}
+  foreach pin [get_pins u_bank*/clk] {
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    dict set arrivals [get_full_name [get_cells -of_objects $pin]] [expr {[dict get $times clk slow] * 1e12}]
+  }
+  if {[dict size $arrivals] != 8} { error "top_post_grt: expected 8 bank clk pins, found [dict size $arrivals]" }
+  return $arrivals
+}
+proc top_bank_clock_report {label arrivals median} {
+  set line [format "top_post_grt: banks' clk pins %s, median %.1f ps at SS:" $label $median]
+  foreach bank [lsort [dict keys $arrivals]] {
+    append line [format " %s %+.1f" [string range $bank 6 end] [expr {[dict get $arrivals $bank] - $median}]]
+  }
+  puts $line
+}
+proc top_bank_clock_balance {} {
+  set block [ord::get_db_block]
+  # Delay of one padding buffer at SS, about (top_bank_clock.tcl)
+  set step 18.0
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -global_routing
+  set arrivals [top_bank_clock_arrivals]
+  set median [expr {[tcl::mathop::+ {*}[lrange [lsort -real [dict values $arrivals]] 3 4]] / 2}]
+  top_bank_clock_report "before" $arrivals $median
+  global_route -start_incremental
+  set removed 0
+  set added 0
+  foreach bank [lsort [dict keys $arrivals]] {
+    set count [expr {int(floor(([dict get $arrivals $bank] - $median) / $step + 0.5))}]
+    if {$count > 0} {
+      # Late: padding buffers out, each one's load back onto its input net
+      set pads [lsort [lmap inst [$block getInsts] {
+        if {![string match ${bank}_clk_pad_* [$inst getName]]} continue
+        $inst getName
+      }]]
+      foreach name [lrange $pads 0 [expr {$count - 1}]] {
+        set inst [$block findInst $name]
+        set input [[$inst findITerm A] getNet]
+        set output [[$inst findITerm Y] getNet]
+        foreach iterm [$output getITerms] {
+          if {[$iterm getInst] eq $inst} continue
+          $iterm disconnect
+          $iterm connect $input
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        incr removed
+      }
+      if {[llength $pads] < $count} {
+        puts "top_post_grt: $bank is late by $count padding buffers, but its branch has [llength $pads]"
+      }
+    } elseif {$count < 0} {
+      # Early: padding buffers ahead of the branch's first buffer in the band
+      set head [get_pins $bank/clk]
+      while 1 {
+        set driver [lindex [get_pins -of_objects [get_nets -of_objects $head] -filter "direction==output"] 0]
+        set cell [get_cells -of_objects $driver]
+        if {![string match ${bank}_clk_* [get_full_name $cell]]} break
+        set head [get_pins [get_full_name $cell]/A]
+      }
+      set inst [$block findInst [get_full_name [get_cells -of_objects $head]]]
+      lassign [$inst getLocation] x y
+      set dbu [$block getDbUnitsPerMicron]
+      set point [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+      for {set index 0} {$index < -$count} {incr index} {
+        set made [insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins $head -location $point \
+          -buffer_name ${bank}_clk_pad_grt_$index -net_name ${bank}_clk_pad_grt_${index}_n]
+        if {[catch {set name [sta::get_full_name $made]}]} { set name [$made getName] }
+        [$block findNet [get_full_name [get_nets -of_objects [get_pins $name/Y]]]] setSigType CLOCK
+        set head [get_pins $name/A]
+        incr added
+      }
+    }
+  }
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  set arrivals [top_bank_clock_arrivals]
+  top_bank_clock_report "after taking out $removed and adding $added padding buffers" $arrivals $median
+}
+top_bank_clock_balance
 proc top_post_grt_repair {round} {
   source [file join $::top_post_grt_dir top_slew_repair.tcl]
   estimate_parasitics -global_routing

@@ -44,8 +44,14 @@ set_dont_use $::env(DONT_USE_CELLS)
 # 200 ps limit while none was over it here. In T5, with the bank nets
 # buffered, 15 pins of long nets between the top's own cells came out over
 # their 320 ps the same way (worst 392 ps). Every net whose estimate reads
-# over 55% of its limit (110 ps at a bank input, 176 ps elsewhere) is
-# buffered at 60 um with a 45% slew margin.
+# over 55% of its limit (176 ps) is buffered at 60 um with a 45% slew
+# margin. In T6 two bank inputs still came out over 200 ps: u_bank7's
+# wr_data[484] at 215.6 ps, from a buffer 219 um away that the global route
+# read at 106.1 ps, and u_bank4's wr_data[475] at 212.1 ps, which read
+# 184.8 ps after the last repair, since repair_design judges the net on its
+# Steiner estimate, which leaves out the route's detour. A bank input is
+# now buffered from 95 ps on the global route (47.5% of its limit), and the
+# shorter lengths below take every bank net still over that too.
 proc slew_repair_bank_nets {threshold} {
   set nets {}
   foreach pin [get_pins -quiet -filter "direction==input" u_bank*/*] {
@@ -58,9 +64,10 @@ proc slew_repair_bank_nets {threshold} {
   }
   return [dict keys $nets]
 }
+set ::slew_repair_bank_threshold 95
 estimate_parasitics -global_routing
-set nets [slew_repair_bank_nets 110]
-puts "top_slew_repair: [llength $nets] nets into the banks over 110 ps on the global route"
+set nets [slew_repair_bank_nets $::slew_repair_bank_threshold]
+puts "top_slew_repair: [llength $nets] nets into the banks over $::slew_repair_bank_threshold ps on the global route"
 set_max_transition 176 [current_design]
 lassign [slew_repair_violators] pins others
 set_max_transition 100000 [current_design]
@@ -80,7 +87,10 @@ if {[llength $nets] > 0} {
 foreach length {50 30 20} {
   estimate_parasitics -global_routing
   lassign [slew_repair_violators] pins nets
-  puts "top_slew_repair: $pins pins on [llength $nets] nets over a slew or load limit on the global route"
+  set bank_nets [slew_repair_bank_nets $::slew_repair_bank_threshold]
+  puts "top_slew_repair: $pins pins on [llength $nets] nets over a slew or load limit on the global route,\
+    [llength $bank_nets] nets into the banks over $::slew_repair_bank_threshold ps"
+  set nets [lsort -unique [concat $nets $bank_nets]]
   if {[llength $nets] == 0} break
   set_dont_touch [get_nets *]
   foreach net $nets { unset_dont_touch [get_nets $net] }
@@ -93,4 +103,5 @@ foreach length {50 30 20} {
 }
 estimate_parasitics -global_routing
 lassign [slew_repair_violators] pins nets
-puts "top_slew_repair: $pins pins on [llength $nets] nets left over a limit"
+puts "top_slew_repair: $pins pins on [llength $nets] nets left over a limit,\
+  [llength [slew_repair_bank_nets $::slew_repair_bank_threshold]] nets into the banks over $::slew_repair_bank_threshold ps"
