@@ -198,15 +198,45 @@ ir-peak: bank-route top-route
 	wait $$power && [ $$ground = 0 ] || { tail -n 3 $(IR_PEAK)/VDD.log $(IR_PEAK)/VSS.log; exit 1; }
 	$(PYTHON) checks/ir_peak.py report --out $(IR_PEAK)
 
-# Every level to GDS, then sign-off and the project's own checks. A failing
-# check does not stop the others, and fails the target at the end.
-SIGNOFF_STEPS := signoff-bank signoff-top ir-sum ir-top-cells ir-peak flat-timing latency-report port-budgets clock-report \
-	scan-shift slvt-share four-state handoff
+# Every level to GDS, then sign-off and the project's own checks. The bank's
+# sign-off runs beside the top's flow, and the own checks in three groups
+# side by side once the top is signed off (the IR group holds two sessions
+# of about 8 GB; the flat group one sta session at a time, four threads).
+# A failing check does not stop the others, and fails the target at the end,
+# as does a group that did not run to its end. Each group's output goes to build/signoff-logs/GROUP.out and is printed
+# when the group ends.
+SIGNOFF_LOGS := build/signoff-logs
+SIGNOFF_GROUP_IR := ir-sum ir-top-cells ir-peak
+SIGNOFF_GROUP_FLAT := flat-timing latency-report port-budgets clock-report
+SIGNOFF_GROUP_NETLIST := scan-shift slvt-share four-state
+SIGNOFF_STEPS := signoff-bank signoff-top $(SIGNOFF_GROUP_IR) $(SIGNOFF_GROUP_FLAT) $(SIGNOFF_GROUP_NETLIST) handoff
+
+# $(call signoff_group,NAME,STEPS): run the steps in order, note each one
+# that fails in $(SIGNOFF_LOGS)/NAME.failed
+define signoff_group
+{ : > $(SIGNOFF_LOGS)/$(1).failed; for step in $(2); do \
+	$(MAKE) --no-print-directory $$step || echo $$step >> $(SIGNOFF_LOGS)/$(1).failed; \
+done > $(SIGNOFF_LOGS)/$(1).out 2>&1; echo $(2) > $(SIGNOFF_LOGS)/$(1).ended; }
+endef
+
 signoff:
+	rm -rf $(SIGNOFF_LOGS); mkdir -p $(SIGNOFF_LOGS)
 	$(MAKE) bank-route bank-views
-	$(MAKE) top-route top-views
-	failed=""; for step in $(SIGNOFF_STEPS); do $(MAKE) $$step || failed="$$failed $$step"; done; \
-	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
+	$(call signoff_group,bank,signoff-bank) & bank=$$!; \
+	$(MAKE) top-route top-views; flow=$$?; \
+	wait $$bank; cat $(SIGNOFF_LOGS)/bank.out; [ $$flow = 0 ] || { echo "make signoff: the top's flow failed"; exit 1; }
+	$(call signoff_group,top,signoff-top); cat $(SIGNOFF_LOGS)/top.out
+	$(call signoff_group,ir,$(SIGNOFF_GROUP_IR)) & ir=$$!; \
+	$(call signoff_group,flat,$(SIGNOFF_GROUP_FLAT)) & flat=$$!; \
+	$(call signoff_group,netlist,$(SIGNOFF_GROUP_NETLIST)); wait $$ir $$flat; \
+	for group in ir flat netlist; do cat $(SIGNOFF_LOGS)/$$group.out; done
+	$(call signoff_group,handoff,handoff); cat $(SIGNOFF_LOGS)/handoff.out
+	@failed=$$(cat $(SIGNOFF_LOGS)/*.failed); \
+	for group in bank top ir flat netlist handoff; do \
+		[ -f $(SIGNOFF_LOGS)/$$group.ended ] || failed="$$failed $$group(did-not-end)"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:" $$failed; exit 1; fi; \
+	echo "make signoff: every step passed: $(SIGNOFF_STEPS)"
 
 clean:
 	rm -rf build/signoff build/model build/flow

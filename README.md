@@ -82,7 +82,11 @@ about 40 minutes with 10 GB a net), flat timing (`flat-timing`), the latency rep
 (`port-budgets`), clock arrival per level (`clock-report`), the scan shift
 simulation (`scan-shift`), the SLVT share, the four-state simulation and the
 hand-off package (`handoff`, built from the databases that sign-off read, with
-a manifest of every file). Each of these is also a target of its own, as is
+a manifest of every file). The bank's sign-off runs beside the top's flow,
+and the own checks run in three groups side by side (IR; flat timing and the
+reports on the flat design; the netlist checks), each group's output in
+`build/signoff-logs/`; a failing step, or a group that does not reach its
+end, fails the target once every group is done. Each of these is also a target of its own, as is
 `make pin-order` (`doc/pins/`, generated). Other targets:
 `make bench`, `make coverage`, `make mutants`, `make model`, `make vectors`,
 and the flow stages in `flow/flow.mk`.
