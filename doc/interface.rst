@@ -629,11 +629,10 @@ register, 121 ps after the mean clock arrival at SS in R5's view at its
 lightest load and 143 ps at the 10 fF load. The top therefore gets 780 ps,
 and the bank keeps 190 ps after the 30 ps of uncertainty.
 
-The measured figures of T6 (``make port-budgets`` on T6's sign-off netlists
-and parasitics at commit a10dc92, flat, mode ``func``) meet the budgets at
-every placement but the input minimum at bank 6. The worst pin of each kind
-is named; an output's figure is the one with the least room to its own
-budget.
+The measured figures of T7 (``make port-budgets`` on T7's sign-off netlists
+and parasitics, flow at commit fc36f3c and sign-off at 4371390, flat, mode
+``func``) meet the budgets at every placement. The worst pin of each kind is
+named; an output's figure is the one with the least room to its own budget.
 
 .. list-table::
    :header-rows: 1
@@ -645,55 +644,56 @@ budget.
      - Output max at SS (600; ``ctl_busy`` 780)
      - Bank's mean arrival at SS
    * - 0
-     - 518.8 (``wr_data[475]``)
-     - 31.6 (``scan_in[2]``)
-     - 475.5 (``out_valid``)
-     - 657.4 ps
+     - 475.9 (``wr_data[503]``)
+     - 31.2 (``scan_in[2]``)
+     - 476.5 (``out_valid``)
+     - 663.6 ps
    * - 1
-     - 446.3 (``wr_data[375]``)
-     - 32.8 (``scan_in[2]``)
-     - 692.0 (``ctl_busy``)
-     - 658.6 ps
+     - 403.0 (``scan_in[0]``)
+     - 32.5 (``scan_in[2]``)
+     - 675.8 (``ctl_busy``)
+     - 659.5 ps
    * - 2
-     - 587.3 (``wr_data[331]``)
-     - 31.8 (``scan_in[2]``)
-     - 521.1 (``out_valid``)
-     - 662.4 ps
+     - 589.4 (``wr_data[409]``)
+     - 32.2 (``scan_in[2]``)
+     - 510.6 (``out_valid``)
+     - 654.2 ps
    * - 3
-     - 521.2 (``wr_data[242]``)
-     - 31.8 (``scan_in[2]``)
-     - 446.1 (``out_valid``)
-     - 658.2 ps
+     - 470.4 (``wr_data[503]``)
+     - 31.3 (``scan_in[2]``)
+     - 476.7 (``out_valid``)
+     - 665.3 ps
    * - 4
-     - 405.8 (``wr_data[361]``)
-     - 35.0 (``scan_in[2]``)
-     - 313.0 (``out_valid``)
-     - 661.8 ps
+     - 394.8 (``wr_data[358]``)
+     - 34.9 (``wr_data[158]``)
+     - 302.5 (``out_valid``)
+     - 663.7 ps
    * - 5
-     - 565.4 (``wr_data[475]``)
-     - 31.7 (``scan_in[2]``)
-     - 450.4 (``out_valid``)
-     - 661.6 ps
+     - 556.1 (``wr_data[325]``)
+     - 31.9 (``scan_in[2]``)
+     - 385.3 (``out_valid``)
+     - 654.2 ps
    * - 6
-     - 567.4 (``wr_addr[38]``)
-     - 24.9 (``wr_data[117]``)
-     - 697.2 (``ctl_busy``)
-     - 695.0 ps
+     - 596.8 (``wr_data[325]``)
+     - 30.6 (``scan_in[2]``)
+     - 652.7 (``ctl_busy``)
+     - 659.9 ps
    * - 7
-     - 499.3 (``wr_data[348]``)
-     - 28.3 (``wr_data[66]``)
-     - 703.7 (``ctl_busy``)
-     - 725.6 ps
+     - 535.1 (``wr_data[325]``)
+     - 30.9 (``scan_in[2]``)
+     - 629.3 (``ctl_busy``)
+     - 673.7 ps
 
-The input minimum misses by 0.1 ps at bank 6, on ``wr_data[117]``. Row C's
-registers are clocked later than the other banks' (bank 6 by 31 to 44 ps and
-bank 7 by 51 to 64 ps at FF), which the top's repair met against the budget
-view with its 15 ps hold margin at global route; the routed wires came out a
-little faster. Each bank's scan loop-back (``scan_out[j]`` into
-``scan_in[j+1]``) now gets a buffer ahead of the repair. In T5 the loop-back
-into ``scan_in[3]`` was left bare and took 24.3 ps at bank 6; in T6 the
-loop-backs take 31.6 ps or more. ``ctl_busy`` takes up to 703.7 ps (bank 7)
-of its 780 ps. The check names only the worst pin of each kind.
+The closest input to its maximum is ``wr_data[325]`` at bank 6 (596.8 ps of
+600 ps at SS), and the closest to the minimum ``scan_in[2]`` at bank 6
+(30.6 ps at FF), a scan loop-back. ``ctl_busy`` takes up to 675.8 ps
+(bank 1) of its 780 ps. The banks' mean register arrivals now lie within
+19.5 ps of one another at SS (654.2 to 673.7 ps). In T6 row C's banks were
+clocked 38 and 69 ps after the top's mean, which left bank 6's
+``wr_data[117]`` at 24.9 ps against the 25 ps minimum at FF; the flow now
+balances the banks' clk pins again on the global route, where the branches
+that cross row B read their routed length. The check names only the worst
+pin of each kind.
 
 
 Scan ports

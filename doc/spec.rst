@@ -545,7 +545,10 @@ The top's tree is built in three steps (``flow/scripts/top_bank_clock.tcl``):
   In run T5 a level-four net drove seven leaf buffers and a register within
   56 um and three leaf buffers 120 um away above the band, and the register's
   clock pin reached 197 ps of slew at TT. A chain of buffers out to such a
-  group, tried first, made its leaves 50 ps late against the rest.
+  group, tried first, made its leaves 50 ps late against the rest. On a net
+  whose loads are all registers the rule starts at 50 um: in run T6 a leaf
+  of the tree builder drove five registers 67 um away, whose clock pins
+  reached 78.9 ps at TT against 60 ps.
 - Every leaf buffer whose registers are clocked before the 90th percentile of
   the leaves gets small buffers (BUFx4f) ahead of it, so that the early side
   of the spread closes up. The late side comes from the tree's long
@@ -558,6 +561,12 @@ The top's tree is built in three steps (``flow/scripts/top_bank_clock.tcl``):
   the top's mean register arrival less the bank's mean insertion, which the
   bank's views record, and where a branch is longer than that allows, the
   top's registers get buffers just after the branch point instead.
+- On the global route, before its repairs, the eight ``clk`` pins are
+  brought to their median again by taking padding buffers out or adding
+  them. The branches that cross row B can take longer routes than the
+  placer's estimate: in run T6 banks 6 and 7 came 33 and 62 ps late after
+  routing, and the global route had read 38 and 56 ps. In T7 the banks'
+  mean register arrivals lie within 19.5 ps at SS.
 
 The bank's port budgets are also written into a copy of each view that the
 top's flow repairs against (``cre_bank_CORNER_budget.lib``): each input's

@@ -292,7 +292,37 @@ the RTL and flow the run was made from.
      - 0
      - 4,796
      - a10dc92
+   * - T7
+     - cre_top
+     - global route and repair, twice; banks' clk pins balanced on it first, bank inputs buffered from 95 ps
+     - +14.1 (budget views)
+     - 0
+     - +14.9 (600 more buffers; 6,185 after the tree)
+     - 0
+     - not routed
+     - not measured
+     - fc36f3c
+   * - T7
+     - cre_top
+     - detailed route, extracted, true views, before and after the Vt swap
+     - -61.2 to +5.0
+     - not read
+     - +1.3 to +2.5
+     - 0
+     - 0
+     - not measured
+     - fc36f3c
+   * - T7
+     - cre_top
+     - GDS, full sign-off (true views), ``SIGNOFF PASS``
+     - +6.0 (``u_regs.mask[0]`` to a port register of source 0)
+     - 0
+     - +2.9 (at FF, ``src_data[445]`` into a port register of source 6)
+     - 0
+     - 0
+     - 4,853
+     - fc36f3c (sign-off at 4371390)
 
 Records of these runs are in ``runs/records/``. Layout pictures (the top's
-of T6, the bank's of R6) are in ``runs/pictures/`` (blue cells, dark blue flops, grey SRAMs, green banks,
+of T7, the bank's of R6) are in ``runs/pictures/`` (blue cells, dark blue flops, grey SRAMs, green banks,
 pink the sequencer's notch, red signal pins).
