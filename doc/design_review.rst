@@ -241,7 +241,9 @@ its second, T2 (records in ``runs/``).
        ``VSS`` bump. T6, with M8 and M9 straps of 1.8 um every 5.6 um and a
        second M7 set over row A and bank 5: both rails within 3% at every
        placement, ``VDD`` 1.59% and ``VSS`` 1.71% at worst (bank 0), at the
-       same bumps; 343.5 mW with the eight banks.
+       same bumps; 343.5 mW with the eight banks. T7 (same grid, top
+       re-routed from the tree on): the same worst sums, ``VDD`` 1.59%
+       (bank 4) and ``VSS`` 1.71% (bank 0); 343.9 mW with the eight banks.
    * - R-11
      - Flat slack of the farthest bank
      - T1: bank 6 (C0) -112.6 ps of setup at the slow corner from R2 to its
@@ -256,7 +258,10 @@ its second, T2 (records in ``runs/``).
        bank 1's outputs at +94.4 ps, and bank 6 takes its inputs with
        +204.2 ps. T6: flat timing met (setup +5.9 ps, hold +2.7 ps); the
        worst bank edge is bank 1's outputs at +84.4 ps, and bank 6 takes its
-       inputs with +226.5 ps.
+       inputs with +226.5 ps. T7 (banks' clk pins balanced again on the
+       global route; both levels signed off): flat timing met (setup
+       +6.0 ps, hold +4.2 ps); the worst bank edge is bank 1's outputs at
+       +99.5 ps, and bank 6 takes its inputs with +200.7 ps.
    * - R-08
      - The top's share of the drop with the bump pitch used
      - T1 read 9.35% on ``VSS`` at one rail of the band's top row, which lay
@@ -275,7 +280,9 @@ its second, T2 (records in ``runs/``).
        grid sized for the peak case: sign-off reads 1.63% on ``VDD`` and
        1.56% on ``VSS`` at that node, under the 2.0% share, and the top's own
        cells 0.91% and 1.00%; at the taps of a bank at its peak the top reads
-       0.70 to 0.87% on ``VDD`` and 0.83 to 1.08% on ``VSS``.
+       0.70 to 0.87% on ``VDD`` and 0.83 to 1.08% on ``VSS``. T7: sign-off
+       1.63% and 1.56%, the top's own cells 0.95% and 1.03%, at the taps of
+       a bank at its peak 0.70 to 0.87% and 0.83 to 1.08%.
    * - R-09
      - The crossbar band's congestion and height
      - The band is 50.059 um high. The final global route of T1 had no

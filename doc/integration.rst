@@ -34,7 +34,7 @@ Setup is checked at SS, 0.63 V, 100 C and hold at SS and FF, with 5% OCV and
 with 30 ps of setup and 8 ps of hold uncertainty on both clocks.
 
 The clocks' insertion delay from the ``clk`` and ``pclk`` pins to the
-registers, measured flat on run T6 (``make clock-report``, midway between
+registers, measured flat on run T7 (``make clock-report``, midway between
 early and late arrival), is as follows. The port budgets below count from the
 mean arrival, so a die that times our ports against its own clock pin must
 add it.
@@ -49,25 +49,25 @@ add it.
      - Mean at FF
      - Skew at FF
    * - the top's ``clk`` registers
-     - 657.0 ps
-     - 113.5 ps
-     - 413.6 ps
-     - 84.0 ps
+     - 654.2 ps
+     - 160.0 ps
+     - 411.9 ps
+     - 120.7 ps
    * - the top's ``clk`` port registers
-     - 658.5 ps
-     - 74.0 ps
+     - 657.1 ps
+     - 88.7 ps
      - 421.3 ps
-     - 70.2 ps
+     - 71.4 ps
    * - every ``clk`` register, banks included
-     - 670.8 ps
-     - 156.4 ps
-     - 431.7 ps
-     - 131.3 ps
+     - 660.9 ps
+     - 160.0 ps
+     - 425.0 ps
+     - 120.7 ps
    * - the ``pclk`` registers
-     - 72.8 ps
-     - 2.7 ps
-     - 43.5 ps
-     - 3.1 ps
+     - 73.0 ps
+     - 3.0 ps
+     - 43.7 ps
+     - 3.4 ps
 
 ``rst_n`` (core) and ``presetn`` (APB) are active low and may be asserted
 asynchronously. They are released inside the block by a synchronizer in their
@@ -357,26 +357,22 @@ writes the ``[power]`` table of the top's sign-off configuration.
      - M9
 
 
-Not yet signed off
-==================
+Sign-off status
+===============
 
-The bank is signed off (run R6's layout). The top is not. Its latest full
-pass, T6, meets setup and hold at every corner in both modes, and flat
-timing across both levels is met (setup +5.9 ps at SS, hold +2.7 ps at FF).
-Five register clock pins exceed the 60 ps clock slew at TT (worst 78.9 ps, a
-leaf net of the band whose registers stand up to 67 um from its buffer), and
-two bank inputs exceed their 200 ps slew limit at SS (worst 215.6 ps at
-bank 7). The bank port budgets hold at every placement except the input
-minimum at FF on ``wr_data[117]`` at bank 6 (24.9 ps against 25 ps), as given
-in the interface specification. Row C's banks are clocked later than the
-others (see the insertion delays above).
+Both levels are signed off: the bank on run R6's layout and the top on run
+T7's (``SIGNOFF PASS`` with 29 checks passing). T7 meets setup and hold at
+every corner in both modes (setup +6.0 ps at SS, hold +2.9 ps at FF), and
+flat timing across both levels is met (setup +6.0 ps at SS, hold +4.2 ps at
+FF in ``func``). The bank port budgets hold at every placement, as given in
+the interface specification. No miss stands. ``make signoff`` has not yet
+run from a clean checkout in one go, so no release is made.
 
 Timing at the SRAM pins, power and IR drop rest on the SRAM's typical-only
 view and are estimates. The bump pitch (40 um a rail) is an assumption.
-With the grid of T6, sign-off's drop is 1.63% on VDD and 1.56% on VSS, under
-the top's 2.0% share, although its solver still takes each bank's current at
-one node. The top's own cells read 0.91% and 1.00%, and summed with the
-bank's own drop 1.42% and 1.55%. With one bank at its peak window
-(75.84 mW) and its current drawn at its taps, both rails stay within 3% at
-every placement (VDD 1.59% and VSS 1.71% at worst, summed with the bank's
-own drop).
+On run T7, sign-off's drop is 1.63% on VDD and 1.56% on VSS, under the top's
+2.0% share, although its solver still takes each bank's current at one node.
+The top's own cells read 0.95% and 1.03%, and summed with the bank's own drop
+1.47% and 1.58%. With one bank at its peak window (75.84 mW) and its current
+drawn at its taps, both rails stay within 3% at every placement (VDD 1.59%
+and VSS 1.71% at worst, summed with the bank's own drop).
