@@ -69,8 +69,8 @@ The test command is `make ci`, which `.ci/run` calls. It runs, side by side,
   placed databases, the floorplan and scan check (`flow/check_floorplan.py`)
   and the four-state simulation.
 
-It passed in 26 minutes on a clean clone of commit 12c7c1f (empty HOME), with
-the machine otherwise idle.
+It passed in 26 minutes on a clean clone of commit 4af4608 (empty HOME), with
+the hand-off build and the IR peak case running beside it.
 
 `make signoff` builds both levels to GDS (the top about two hours on eight
 threads; in T7 global route took 26 minutes and detailed route 77), then runs
@@ -141,7 +141,8 @@ Closed:
   its own cells (0.95% and 1.03%), the drop summed over both levels (1.47%
   and 1.58%), the peak case at all eight placements (1.71% at worst) and the
   four-state simulation pass; the floorplan check passes in CI. `make handoff`
-  built the package from T7's and R6's databases (35 files in its manifest).
+  built the package from T7's and R6's databases (35 files in its manifest,
+  commit 2eb00c5).
 
 Open:
 
