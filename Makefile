@@ -3,6 +3,8 @@ SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF ?= signoff
 JOBS ?= 8
+# SIGNOFF_FLAGS=--release: the sign-off of both levels at the release bars (nothing may be open)
+SIGNOFF_FLAGS ?=
 LEVELS := cre_bank cre_top
 
 .PHONY: help vectors bench bench-bank bench-top mutants coverage coverage-bank coverage-top model early early-bank early-top floorplan-check four-state ci ci-function ci-bench ci-coverage ci-mutants ci-flow clean
@@ -83,10 +85,10 @@ ci-flow:
 
 # Sign-off of each level on its final layout. The top reads the bank's report.
 signoff-bank: bank-route
-	$(SIGNOFF) run signoff/cre_bank.toml -j $(JOBS)
+	$(SIGNOFF) run signoff/cre_bank.toml -j $(JOBS) $(SIGNOFF_FLAGS)
 
 signoff-top: top-route
-	$(SIGNOFF) run signoff/cre_top.toml -j $(JOBS)
+	$(SIGNOFF) run signoff/cre_top.toml -j $(JOBS) $(SIGNOFF_FLAGS)
 
 # Hand-off of both levels, assembled from the databases that sign-off read.
 # Nothing is rebuilt here, so run it after make signoff. The manifest fails
