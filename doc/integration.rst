@@ -34,7 +34,8 @@ Setup is checked at SS, 0.63 V, 100 C and hold at SS and FF, with 5% OCV and
 with 30 ps of setup and 8 ps of hold uncertainty on both clocks.
 
 The clocks' insertion delay from the ``clk`` and ``pclk`` pins to the
-registers, measured flat on run T7 (``make clock-report``, midway between
+registers, measured flat on run T7 and again in the release run 1.0 with
+the same result (``make clock-report``, midway between
 early and late arrival), is as follows. The port budgets below count from the
 mean arrival, so a die that times our ports against its own clock pin must
 add it.
@@ -360,13 +361,15 @@ writes the ``[power]`` table of the top's sign-off configuration.
 Sign-off status
 ===============
 
-Both levels are signed off: the bank on run R6's layout and the top on run
-T7's (``SIGNOFF PASS`` with 29 checks passing). T7 meets setup and hold at
-every corner in both modes (setup +6.0 ps at SS, hold +2.9 ps at FF), and
-flat timing across both levels is met (setup +6.0 ps at SS, hold +4.2 ps at
-FF in ``func``). The bank port budgets hold at every placement, as given in
-the interface specification. No miss stands. ``make signoff`` has not yet
-run from a clean checkout in one go, so no release is made.
+Both levels are signed off in release 1.0: one ``make signoff`` at the
+release bars from a clean checkout of commit a89e06f rebuilt both levels
+and ended in ``SIGNOFF PASS`` for each, with every own check passing. It
+reproduced the bank's run R6 and the top's run T7 exactly, and the figures
+below name those runs. T7 meets setup and hold at every corner in both
+modes (setup +6.0 ps at SS, hold +2.9 ps at FF), and flat timing across
+both levels is met (setup +6.0 ps at SS, hold +4.2 ps at FF in ``func``).
+The bank port budgets hold at every placement, as given in the interface
+specification. No miss stands; the thin margins are listed in the README.
 
 Timing at the SRAM pins, power and IR drop rest on the SRAM's typical-only
 view and are estimates. The bump pitch (40 um a rail) is an assumption.

@@ -629,9 +629,10 @@ register, 121 ps after the mean clock arrival at SS in R5's view at its
 lightest load and 143 ps at the 10 fF load. The top therefore gets 780 ps,
 and the bank keeps 190 ps after the 30 ps of uncertainty.
 
-The measured figures of T7 (``make port-budgets`` on T7's sign-off netlists
-and parasitics, flow at commit fc36f3c and sign-off at 4371390, flat, mode
-``func``) meet the budgets at every placement. The worst pin of each kind is
+The measured figures of the release run 1.0 (``make port-budgets`` in
+``make signoff`` from a clean checkout of commit a89e06f, on its sign-off
+netlists and parasitics, flat, mode ``func``; the result is byte for byte
+that of run T7, top flow at fc36f3c) meet the budgets at every placement. The worst pin of each kind is
 named; an output's figure is the one with the least room to its own budget.
 
 .. list-table::

@@ -322,6 +322,16 @@ the RTL and flow the run was made from.
      - 0
      - 4,853
      - fc36f3c (sign-off at 4371390)
+   * - 1.0
+     - both
+     - release run: ``make signoff`` from a clean checkout, GDS, full sign-off of both levels at the release bars, ``SIGNOFF PASS``; equal to R6 and T7
+     - bank +43.8, top +6.0
+     - 0
+     - bank +4.2, top +2.9
+     - 0
+     - 0
+     - 4,076 and 4,853
+     - a89e06f
 
 Records of these runs are in ``runs/records/``. Layout pictures (the top's
 of T7, the bank's of R6) are in ``runs/pictures/`` (blue cells, dark blue flops, grey SRAMs, green banks,

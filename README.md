@@ -11,17 +11,21 @@ L-shaped top (`cre_top`).
 
 ## Targets and results
 
-Both levels are signed off. `cre_bank`'s full `signoff run` ends in
-`SIGNOFF PASS` on its re-flowed layout (run R6, bank flow and sign-off at
-commit 9de9fa8, with the `ctl_busy` output budget of its own). `cre_top`'s
-full `signoff run` ends in `SIGNOFF PASS` with 29 checks passing on run T7
-(top flow at commit fc36f3c, sign-off at 4371390, which changes only the
-pending list and the make rules of `make signoff`); both levels' figures are
-in `runs/signoff.csv`. The own checks pass on T7 as well. Not yet done:
-`make signoff` has not run from a clean checkout in one go, so release 1.0
-is not made (see Status). The RTL is frozen as of commit 4954fa1. Each
-figure names its run (records in `runs/`); "T7" figures come from that
-sign-off run and the own checks run on its outputs.
+Release 1.0: both levels are signed off. Its figures come from the release
+run, one `make signoff JOBS=6 SIGNOFF_FLAGS=--release` from a clean checkout
+of commit a89e06f, in one go (5 hours 32 minutes on the 15-core machine): `cre_bank` and
+`cre_top` end in `SIGNOFF PASS` at the release bars (28 and 29 checks
+passing, nothing in `signoff/pending`), every own check passes and the
+hand-off package is built. The release commit adds only documents
+(`README.md`, `CHANGES.md`, `doc/`, `runs/`) to a89e06f; `CHANGES.md` lists
+what 1.0 contains. The release run rebuilt both levels from the committed
+files and reproduced every figure of runs R6 (the bank) and T7 (the top),
+to the last digit that sign-off and the own checks print, so the table
+names those runs; their
+records are in `runs/records/`, and the release run's in
+`runs/records/rel1.0-release-run.rst`. The RTL is frozen as of commit
+4954fa1. Timing at the SRAM pins, power and IR drop rest on the SRAM's
+typical-only Liberty view and are estimates.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -41,8 +45,8 @@ sign-off run and the own checks run on its outputs.
 | Power on the workload | | bank 38.4 mW; top 343.9 mW with the eight banks | R6; T7 |
 | Bank outline | 3:2 at 54% | 126.056 x 84.941 um (10,707 um2 of die) | R4 |
 | Top outline | L in a 4:3 box, notch 40% x 45% | 536.382 x 402.300 um, notch empty on every layer | T2 (the floorplan scripts are unchanged since) |
-| Coverage | 90% of lines and branches | 100% and 100% at both levels | coverage at 6f1e688 |
-| Mutants | 26 of 30, and 14 of 20 in control | top 30 of 30 and 15 of 20 (seed 2); bank 30 of 30 and 16 of 20 (seed 2) | mutants at 6f1e688 |
+| Coverage | 90% of lines and branches | 100% and 100% at both levels (top 811 lines and 256 branches, bank 354 and 70) | coverage in the release run (the same at 6f1e688) |
+| Mutants | 26 of 30, and 14 of 20 in control | default draw (seed 1): top 30 of 30 and 20 of 20, bank 29 of 30 and 18 of 20 (survivors 12, 105 and 106, see Status); seed 2: top 30 of 30 and 15 of 20, bank 30 of 30 and 16 of 20 | seed 1 in the release run; seed 2 at 6f1e688 |
 | Static IR drop | bank 1.0%, top 2.0% per rail, 3% summed | bank 0.51% VDD, 0.55% VSS (R6); top 1.63% VDD and 1.56% VSS at sign-off (the node it gives each bank's current), its own cells 0.95% and 1.03%; summed 1.47% and 1.58% | R6; T7 |
 | IR drop with one bank at its peak | 3% summed per rail | within 3% at all eight placements on both rails: worst VDD 1.59% (bank 4 at peak), VSS 1.71% (bank 0), the top at the bank's taps plus the bank's own 0.72% and 0.63% (T5: VSS up to 4.21%) | ir_peak on T7 |
 | Scan shift through every chain | every chain | 4 bank chains, 9 top chains (38,293 scan flops) | scan_shift on R6 and T7 |
@@ -69,11 +73,12 @@ The test command is `make ci`, which `.ci/run` calls. It runs, side by side,
   placed databases, the floorplan and scan check (`flow/check_floorplan.py`)
   and the four-state simulation.
 
-It passed in 26 minutes on a clean clone of commit 4af4608 (empty HOME), with
-the hand-off build and the IR peak case running beside it.
+It passed in 25 minutes on a clean clone of commit a89e06f (empty HOME),
+with the release run's IR peak case and hand-off running beside it.
 
-`make signoff` builds both levels to GDS (the top about two hours on eight
-threads; in T7 global route took 26 minutes and detailed route 77), then runs
+`make signoff` builds both levels to GDS (in the release run the bank took
+40 minutes with its views, the top 2 hours 9 minutes on eight threads, of
+which global route 23 and detailed route 75), then runs
 `signoff run` on the bank and the top and the project's own checks: the sum of
 both levels' IR drop (`ir-sum`), the top's drop at its own cells
 (`ir-top-cells`), the drop with each bank at its peak in turn (`ir-peak`,
@@ -86,7 +91,9 @@ a manifest of every file). The bank's sign-off runs beside the top's flow,
 and the own checks run in three groups side by side (IR; flat timing and the
 reports on the flat design; the netlist checks), each group's output in
 `build/signoff-logs/`; a failing step, or a group that does not reach its
-end, fails the target once every group is done. Each of these is also a target of its own, as is
+end, fails the target once every group is done. `SIGNOFF_FLAGS=--release`
+runs both levels' sign-off at the release bars. The release run took
+5 hours 32 minutes from a clean checkout with `JOBS=6` (the top's sign-off 2 hours). Each of these is also a target of its own, as is
 `make pin-order` (`doc/pins/`, generated). Other targets:
 `make bench`, `make coverage`, `make mutants`, `make model`, `make vectors`,
 and the flow stages in `flow/flow.mk`.
@@ -95,6 +102,7 @@ and the flow stages in `flow/flow.mk`.
 
 | Path | Contents |
 |---|---|
+| `CHANGES.md` | what each release contains |
 | `doc/` | specification, interface, integration notes, design review |
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | the top-level bench and the SRAM model |
@@ -116,14 +124,19 @@ Closed:
   since then only assertion qualifiers changed, each for a failing gate-level
   run. The bench has twelve runs at each level, all passing, with the
   throughput goals met, 100% line and branch coverage and the mutant bars met.
-- `cre_bank`: `SIGNOFF PASS` on R6 (flow and sign-off at 9de9fa8, recorded in
-  `runs/signoff.csv`), built with `ctl_busy`'s own output budget of 780 ps
-  (interface specification, Bank port budgets).
-- `cre_top`: `SIGNOFF PASS` on T7 (flow at fc36f3c, sign-off at 4371390,
-  recorded in `runs/signoff.csv`): 29 checks pass, among them setup and
-  hold at every corner in both modes (+6.0 ps and +2.9 ps), clock slew and
-  the port registers' skew, slew and load, the IR drop (1.63% and 1.56%),
-  power, DRC, LVS and routing.
+- Release 1.0: one `make signoff JOBS=6 SIGNOFF_FLAGS=--release` from a
+  clean checkout of a89e06f ran every step in one go and passed (5 hours 32 minutes;
+  `runs/records/rel1.0-release-run.rst`).
+- `cre_bank`: `SIGNOFF PASS` at the release bars in the release run, equal
+  to R6 (flow and sign-off at 9de9fa8, recorded in `runs/signoff.csv`),
+  built with `ctl_busy`'s own output budget of 780 ps (interface
+  specification, Bank port budgets).
+- `cre_top`: `SIGNOFF PASS` at the release bars in the release run, equal
+  to T7 (flow at fc36f3c, sign-off at 4371390, recorded in
+  `runs/signoff.csv`): 29 checks pass, among them setup and hold at every
+  corner in both modes (+6.0 ps and +2.9 ps), clock slew and the port
+  registers' skew, slew and load, the IR drop (1.63% and 1.56%), power,
+  DRC, LVS and routing.
 - Timing closure at the top: the bank's fast view carries each output's
   earliest path, every net over 55% of its slew limit on the global route is
   buffered with a 45% slew margin (a bank input from 95 ps), the top's
@@ -135,31 +148,43 @@ Closed:
   +5.0 ps of setup with 16 swaps).
 - The top's grid is sized for one bank at its peak: M8 and M9 straps of
   1.8 um every 5.6 um, and a second M7 set over row A and bank 5.
-- Own checks on T7: flat timing (setup +6.0 ps at SS, hold +4.2 ps at FF),
-  latency report, the bank port budgets at all eight placements, scan shift
-  through all 13 chains, SLVT share (18.0%), clock report, the top's drop at
-  its own cells (0.95% and 1.03%), the drop summed over both levels (1.47%
-  and 1.58%), the peak case at all eight placements (1.71% at worst) and the
-  four-state simulation pass; the floorplan check passes in CI. `make handoff`
-  built the package from T7's and R6's databases (35 files in its manifest,
-  commit 2eb00c5).
+- Own checks on T7, and again in the release run with the same figures:
+  flat timing (setup +6.0 ps at SS, hold +4.2 ps at FF), latency report,
+  the bank port budgets at all eight placements, scan shift through all 13
+  chains, SLVT share (18.0%), clock report, the top's drop at its own cells
+  (0.95% and 1.03%), the drop summed over both levels (1.47% and 1.58%),
+  the peak case at all eight placements (1.71% at worst) and the four-state
+  simulation pass; the floorplan check passes in CI. The release run's
+  `make handoff` built the package from the databases its sign-off read
+  (35 files in its manifest, commit a89e06f).
 
 Open:
 
-- `make signoff` has not run from a clean checkout in one go; the T7 figures
-  come from its stages run one at a time (the top's flow at fc36f3c, its
-  sign-off and the own checks at 4371390), on the bank's R6 layout and
-  sign-off. From T7's stage times that run should take about five hours;
-  it has not been timed.
-- Release 1.0 is not made, since that run has not been made; nothing stands
-  in `signoff/pending`.
-- Thin margins in T7, all passing: the port registers' skew to their mean is
-  47.6 ps at FF against 50 ps (T6: 30.4 ps); the top's own registers spread
-  over 160.0 ps at SS (T6: 113.5 ps), the latest on one leaf of the tree
-  builder and behind the far-register buffers, a cause not traced further;
-  bank 6's `wr_data[325]` arrives 3.2 ps inside its 600 ps budget; setup at
-  the top rests on the Vt swap after routing (-61.2 ps before it, on the
-  broadcast of `u_regs.mask` through the slew repair's buffer chains).
+- Thin margins in T7 (and the release run), all passing: the port
+  registers' skew to their mean is 47.6 ps at FF against 50 ps (T6: 30.4
+  ps); bank 6's `wr_data[325]` arrives 3.2 ps inside its 600 ps budget;
+  setup at the top rests on the Vt swap after routing (-61.2 ps before it,
+  on the broadcast of `u_regs.mask` through the slew repair's buffer
+  chains).
+- Mutant survivors without a better test: the bank's draw at seed 1
+  leaves 12 (`lane_valid_q[5]` left out of `pipeline_busy`), 105
+  (`read_enable_q` without reset) and 106 (`pipeline_busy` left out of
+  `ctl_busy`), and seed 2 leaves those that `runs/records/c1-coverage-and-mutants.rst`
+  lists; that record gives for each why no port of the top changes or only
+  `ctl_busy` does. Both draws meet the bars.
+- The top's own registers spread over 160.0 ps at SS (T6: 113.5 ps). A
+  probe of T7's routed layout at SS (outside the repository's checks) read
+  the cause: the leaves at the band's far west get the clock late
+  (`clknet_leaf_33_clk`, its buffer at (83.9, 229.0) um, reached at 687.7
+  ps, and `clknet_leaf_37_clk` at 678.3 ps, against 561.1 ps at the
+  earliest leaf, `clknet_leaf_197_clk` at (243.2, 115.8) um), as the tree
+  builder's upper levels do not balance the reach from the clk pin on the
+  notch edge; and the buffer that the 50 um far-load rule puts ahead of a
+  far register adds its own delay (about 27 ps) to it, so that
+  `u_xbar.row_data[132]` behind `clknet_leaf_33_clk` is the latest register
+  at 754.0 ps. The timing checks count this skew and pass; a fix (balancing
+  the band's far leaves, or taking the far-register buffer from the leaf's
+  parent net) needs a new run of the top and is not in 1.0.
 
 The cell counts exceed the requirements' estimates (25,016 per bank against
 about 21,000, 19,064 at the top against about 13,000); the specification's
