@@ -723,8 +723,14 @@ the banks' and the top's mean register arrivals at SS and FF. The padding is
 pure cell delay, which scales with the corner as the bank's own tree nearly
 does (250.5 / 161.5 = 1.55 against about 1.7 for a buffer), so a tap matched
 at SS reads about 10 ps early at FF. On the first build the banks matched at
-SS came 15 ps late at FF, so the banks aim 8 ps before the goal at SS, which
-splits the difference.
+SS came 15 ps late at FF, so the banks aimed 8 ps before the goal at SS in
+run T8. Routed, T8's banks then stood +5.6 ps from the top's mean register
+arrival at SS and +14.4 ps at FF on average. A lead of x ps more at SS moves
+the banks by x against the top at SS and by about 0.59 x at FF (padding,
+1 / 1.7), so both corners centre on the top's mean at x = (5.6 + 14.4) /
+1.59, about 12.6 ps: the banks aim 20 ps before the goal at SS, which puts
+them about 7 ps before the top's mean at SS and 7 ps after it at FF, with
+about 13 ps of room at each corner for the banks' spread.
 
 The padding on the register side lies after the column point, so that the
 paths between a bank and the registers of its own column share the clock up
@@ -796,6 +802,15 @@ Holding the plan through the flow
   so when one of them is later than that, each other bank's branch and each
   of the four register hubs get that many buffers instead, which moves the
   goal later and keeps the banks and the top's registers together.
+- In the same step each register tap is brought back to the global route's
+  mean of the top's registers (a port tap to the mean less its 15 ps lead),
+  by taking its trim buffers out or adding more ahead of it. The row C taps'
+  feed crosses row B on M7 as the row C bank branches do: in run T8 they came
+  50.1 and 30.4 ps after the top's mean once routed, and set the port
+  registers' skew, and the global route had read them +40.7 and +20.0 ps
+  against its own mean (which lies about 65 ps after the routed mean for
+  every tap alike). Taps and bank pins are measured once and edited in one
+  incremental route.
 - The clock pins' slew limit is 60 ps at TT (the specification's limit).
   The trims stand beside their tap, driven over the hub's wire, and a
   register outside the listed regions (for example in the northwest arm above
@@ -804,8 +819,10 @@ Holding the plan through the flow
 The bank's port budgets are also written into a copy of each view that the
 top's flow repairs against (``cre_bank_CORNER_budget.lib``): each input's
 setup and hold checks, and at the slow corner each output's delay from
-``clk``, are raised to what the budgets leave the top. Sign-off, flat timing
-and the hand-off read the true views.
+``clk``, are raised to what the budgets leave the top, less the 10 ps that
+release 1.1 keeps to spare in every budget. The top's repairs and its routed
+Vt swap read these copies; sign-off, flat timing and the hand-off read the
+true views.
 
 The bank has three kinds of clock gate, all behind ``cre_clock_gate``:
 

@@ -10,19 +10,22 @@
 # aim 15 ps before the goal, which saves a hold buffer or so on each source
 # input.
 
-source /opt/signoff/sdc.tcl
+source [file join [file dirname [info script]] top_clock_balance_procs.tcl]
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
-set ::dbu [$block getDbUnitsPerMicron]
 # Delay of one padding buffer driving the next at SS, about
 set step 18.0
-set ::port_lead 15.0
 # The bank's insertion scales from SS to FF by 1.55 and the top's padding,
 # pure cell delay, by about 1.7: banks matched at SS came 15 ps late at FF
-# on the first build of the plan. They aim 8 ps early at SS, to split it.
-set bank_lead 8.0
+# on the first build of the plan, and aimed 8 ps early at SS in run T8.
+# Routed, T8's banks then stood +5.6 ps from the top's mean register arrival
+# at SS and +14.4 ps at FF on average (bank 7 +22.6 at FF, against 20). A
+# lead of x ps more at SS moves them by x at SS and by about 0.59 x at FF
+# (padding, FF/SS 1 / 1.7), so the two corners centre on zero at
+# x = (5.6 + 14.4) / 1.59, about 12.6 ps: the banks aim 20 ps early.
+set bank_lead 20.0
 
 # The bank's own insertion at each corner, from its views
 set view_dir [file dirname [lindex $::env(ADDITIONAL_LEFS) 0]]
@@ -42,77 +45,6 @@ proc balance_update {} {
   sta::worst_slack_cmd max
 }
 
-proc balance_arrival {pin corner} {
-  set times [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise 1]
-  return [expr {[dict get $times clk $corner] * 1e12}]
-}
-
-# Tap of a register: the planned tap buffer above its clock pin
-proc balance_tap_of {iterm} {
-  set net [$iterm getNet]
-  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
-    set driver ""
-    foreach other [$net getITerms] {
-      if {[$other isOutputSignal]} { set driver [$other getInst] }
-    }
-    if {$driver eq ""} { return "" }
-    if {[regexp {^clk_tap_(.+)$} [$driver getName] -> region]} { return $region }
-    set input [$driver findITerm A]
-    if {$input eq "NULL"} { return "" }
-    set net [$input getNet]
-  }
-  return ""
-}
-
-# Mean register arrival of each tap, {region {slow ps fast ps count n}}
-proc balance_taps {} {
-  set block [ord::get_db_block]
-  lassign [::clock_arrival::measure clk] name pins means
-  set sums {}
-  dict for {pin corners} $pins {
-    set iterm [sta::sta_to_db_pin $pin]
-    set region [balance_tap_of $iterm]
-    if {$region eq ""} { error "top_clock_balance: [get_full_name $pin] is under no tap" }
-    dict incr sums $region,count
-    foreach corner {slow fast} {
-      if {![dict exists $sums $region,$corner]} { dict set sums $region,$corner 0.0 }
-      dict set sums $region,$corner [expr {[dict get $sums $region,$corner] + [dict get $corners $corner] * 1e12}]
-    }
-  }
-  set taps {}
-  foreach region [dict keys $::plan_taps] {
-    set count [dict get $sums $region,count]
-    dict set taps $region [list slow [expr {[dict get $sums $region,slow] / $count}] \
-      fast [expr {[dict get $sums $region,fast] / $count}] count $count]
-  }
-  return [list $taps [expr {[dict get $means slow] * 1e12}] [expr {[dict get $means fast] * 1e12}]]
-}
-
-proc balance_bank_pins {} {
-  return [lsort [lmap pin [get_pins u_bank*/clk] {get_full_name $pin}]]
-}
-
-proc balance_lead {region} {
-  return [expr {[string match ports_* $region] ? $::port_lead : 0.0}]
-}
-
-# Buffers ahead of a pin, beside the cell that owns it
-proc balance_pad {pin count prefix} {
-  set block [ord::get_db_block]
-  set inst [$block findInst [get_full_name [get_cells -of_objects [get_pins $pin]]]]
-  lassign [$inst getLocation] x y
-  set point [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]]
-  set head [get_pins $pin]
-  for {set index 0} {$index < $count} {incr index} {
-    set name ${prefix}_[incr ::balance_count]
-    set made [insert_buffer -buffer_cell $::plan_pad -load_pins $head -location $point \
-      -buffer_name $name -net_name ${name}_n]
-    if {[catch {set made [sta::get_full_name $made]}]} { set made [$made getName] }
-    [$block findNet [get_full_name [get_nets -of_objects [get_pins $made/Y]]]] setSigType CLOCK
-    set head [get_pins $made/A]
-  }
-}
-set ::balance_count 0
 
 proc balance_report {label} {
   lassign [balance_taps] taps mean_slow mean_fast

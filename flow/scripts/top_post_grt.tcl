@@ -26,7 +26,30 @@ set ::top_post_grt_dir [file dirname [info script]]
 # reference, not the top's registers: the global route reads their leaf
 # nets 55 ps later than the layout does (T6), the banks' pins against one
 # another within 10 ps of it.
-source /opt/signoff/sdc.tcl
+#
+# Register taps on the global route
+# top_clock_balance.tcl trims each register tap on placement estimates as
+# well. In run T8 the two row C taps, whose feed crosses row B on M7, came
+# 50.1 and 30.4 ps after the mean of the top's registers once routed, and
+# set the port registers' skew (the reset registers of banks 6 and 7 sit
+# there). T8's global route already read them +40.7 and +20.0 ps against its
+# own mean, which lies about 65 ps after the routed one for every tap alike.
+# So each tap is brought to the global route's mean of the top's registers
+# (a port tap to the mean less its lead) in the same way, by taking its
+# trim buffers out or adding more ahead of it. Taps and bank pins are
+# measured once and edited in one incremental route: a second incremental
+# route after buffers were taken out stopped with EST-0104 (inconsistent
+# parasitics) on a copy of T8's tree. On that copy the trim took the row C
+# taps to -23.3 and +7.7 ps on the global route, where T8's routed layout
+# read them 9 to 10 ps later than its global route did.
+source [file join $::top_post_grt_dir top_clock_balance_procs.tcl]
+proc top_tap_report {label taps mean} {
+  set line [format "top_post_grt: taps %s, registers' mean %.1f ps at SS:" $label $mean]
+  dict for {region tap} $taps {
+    append line [format " %s %+.1f" $region [expr {[dict get $tap slow] - $mean}]]
+  }
+  puts $line
+}
 proc top_bank_clock_arrivals {} {
   # Arrivals are read only after a timing update
   sta::worst_slack_cmd max
@@ -54,11 +77,14 @@ proc top_bank_clock_balance {} {
   set arrivals [top_bank_clock_arrivals]
   set median [expr {[tcl::mathop::+ {*}[lrange [lsort -real [dict values $arrivals]] 3 4]] / 2}]
   top_bank_clock_report "before" $arrivals $median
+  lassign [balance_taps] taps mean
+  top_tap_report "before" $taps $mean
   global_route -start_incremental
-  # Buffers go in ahead of the planned heads and hubs, which are dont_touch
-  # for the repairs (top_clock_balance.tcl): insert_buffer refuses a load
-  # pin of such a cell (RSZ-3017), so they are released meanwhile.
-  set planned [get_cells {u_bank*_clk_head u_bank*_clk_far clk_hub_*}]
+  # Buffers go in ahead of the planned heads, hubs and taps, which are
+  # dont_touch for the repairs (top_clock_balance.tcl): insert_buffer refuses
+  # a load pin of such a cell (RSZ-3017), and a connection to their nets
+  # stops with ODB-0370, so they are released meanwhile.
+  set planned [get_cells {u_bank*_clk_head u_bank*_clk_far clk_hub_* clk_feed_* clk_tap_*}]
   unset_dont_touch $planned
   # insert_buffer legalises each new buffer, which needs the legaliser's
   # grid; without a legalisation earlier in the session it crashed here
@@ -66,6 +92,37 @@ proc top_bank_clock_balance {} {
   detailed_placement
   set removed 0
   set added 0
+  set tap_removed 0
+  set tap_added 0
+  dict for {region tap} $taps {
+    set count [expr {int(floor(([dict get $tap slow] + [balance_lead $region] - $mean) / $step + 0.5))}]
+    if {$count > 0} {
+      # Late: trim buffers out, each one's loads back onto its input net
+      set pads [lsort [lmap inst [$block getInsts] {
+        if {![string match clk_pad_${region}_* [$inst getName]]} continue
+        $inst getName
+      }]]
+      foreach name [lrange $pads 0 [expr {$count - 1}]] {
+        set inst [$block findInst $name]
+        set input [[$inst findITerm A] getNet]
+        set output [[$inst findITerm Y] getNet]
+        foreach iterm [$output getITerms] {
+          if {[$iterm getInst] eq $inst} continue
+          $iterm disconnect
+          $iterm connect $input
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        incr tap_removed
+      }
+      if {[llength $pads] < $count} {
+        puts "top_post_grt: tap $region is [expr {$count - [llength $pads]}] trim buffers later than it can take back"
+      }
+    } elseif {$count < 0} {
+      balance_pad clk_tap_$region/A [expr {-$count}] clk_pad_${region}_grt
+      incr tap_added [expr {-$count}]
+    }
+  }
   set short [dict create]
   foreach bank [lsort [dict keys $arrivals]] {
     set count [expr {int(floor(([dict get $arrivals $bank] - $median) / $step + 0.5))}]
@@ -160,6 +217,8 @@ proc top_bank_clock_balance {} {
   estimate_parasitics -global_routing
   set arrivals [top_bank_clock_arrivals]
   top_bank_clock_report "after taking out $removed and adding $added padding buffers" $arrivals $median
+  lassign [balance_taps] taps mean
+  top_tap_report "after taking out $tap_removed and adding $tap_added trim buffers" $taps $mean
 }
 top_bank_clock_balance
 # Hold repair may take the delay cells, as after the tree (top_post_cts.tcl)

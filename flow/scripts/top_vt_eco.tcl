@@ -3,8 +3,15 @@
 # The last setup misses after routing are closed by swapping cells on the
 # failing paths to a faster Vt of the same cell (RVT to LVT, LVT to SLVT).
 # The flavours share one layout but for the Vt implant, so no wire moves and
-# the route stays as it is. Sign-off reads the true bank views, so this
-# stage does too, not the budget views of the flow's repairs.
+# the route stays as it is. The banks are timed by the budget views of the
+# flow's repairs, whose checks and raised delays carry the port budgets with
+# their 10 ps to spare (flow/scripts/write_views.tcl): with the true views,
+# as in run T8, the swap closed sign-off's checks but left bank 6's
+# wr_data[357] 9.1 ps over its budget. For setup, and for hold at FF, each
+# check of a budget view is at least as tight as the true view's, so what
+# meets them meets sign-off's. At SS the raised output delays flatter hold
+# on the banks' outputs, which this stage reads there only as a floor;
+# hold is judged at FF.
 #
 # Each step is a session of its own (ECO_STEP), as sign-off times one corner
 # in one mode a session. The parasitics are read ahead of the constraints,
@@ -50,7 +57,7 @@ switch -glob $step {
 }
 set variable [expr {$corner eq "slow" ? "SLOW_LIB_FILES" : "FAST_LIB_FILES"}]
 foreach library $::env($variable) {
-  read_liberty [string map {_budget.lib .lib} $library]
+  read_liberty $library
 }
 read_db $database
 read_spef $spef

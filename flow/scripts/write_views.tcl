@@ -194,24 +194,31 @@ foreach {whole value port} [regexp -all -inline -line {^\s*set_output_delay\s.*-
   dict set own_output_max $port $value
 }
 set period [expr {[sta::time_sta_ui [[sta::find_clock clk] period]]}]
+# Every budget is to be met with 10 ps to spare at every placement
+# (specification, release 1.1 targets). Routed, run T8 kept 9.1 ps less than
+# the budget on bank 6's wr_data[357] at SS and 3.2 ps less than that spare
+# on bank 1's ctl_mask[1] at FF, though its repairs had closed to the
+# budgets themselves. So each check and raised delay of this view carries the
+# spare as well, and the repairs and the routed Vt swap close to it.
+set spare 10.0
 # Floors, ps from the edge at the bank's clk pin
-set floor(setup_rising) [expr {$period - $budget(input_max) - $insertion - $budget(setup_uncertainty)}]
-set floor(hold_rising) [expr {$insertion + $budget(input_min) - $budget(hold_uncertainty)}]
+set floor(setup_rising) [expr {$period - $budget(input_max) - $insertion - $budget(setup_uncertainty) + $spare}]
+set floor(hold_rising) [expr {$insertion + $budget(input_min) - $budget(hold_uncertainty) + $spare}]
 # Output delays are raised at the slow corner only: a copy's arcs serve both
 # the late and the early side, and at the fast corner the top's hold on the
 # banks' outputs needs the true, early arcs.
 if {$corner eq "slow"} {
-  set floor(rising_edge) [expr {$insertion + $period - $budget(output_max)}]
+  set floor(rising_edge) [expr {$insertion + $period - $budget(output_max) + $spare}]
 } else {
   set floor(rising_edge) -1e9
 }
-puts [format "write_views: budget view floors: setup %.1f ps, hold %.1f ps, clk to output %.1f ps" \
-  $floor(setup_rising) $floor(hold_rising) $floor(rising_edge)]
+puts [format "write_views: budget view floors with %.0f ps to spare: setup %.1f ps, hold %.1f ps, clk to output %.1f ps" \
+  $spare $floor(setup_rising) $floor(hold_rising) $floor(rising_edge)]
 proc output_floor {pin} {
-  global corner insertion period own_output_max floor
+  global corner insertion period own_output_max floor spare
   set base [regsub {\[[0-9]+\]$} $pin {}]
   if {$corner ne "slow" || ![dict exists $own_output_max $base]} { return $floor(rising_edge) }
-  return [expr {$insertion + $period - [dict get $own_output_max $base]}]
+  return [expr {$insertion + $period - [dict get $own_output_max $base] + $spare}]
 }
 dict for {port value} $own_output_max {
   puts [format "write_views: %s has its own output budget of %.0f ps: clk to output %.1f ps" $port $value [output_floor $port]]
