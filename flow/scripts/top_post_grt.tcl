@@ -50,6 +50,22 @@ proc top_tap_report {label taps mean} {
   }
   puts $line
 }
+# A padding buffer out, its loads back onto its input net. The resizer's
+# remove_buffers keeps the parasitics estimator in step: buffers destroyed
+# through odb left it with stale nets, and the next insert_buffer stopped
+# with EST-0104 on a copy of T8's tree. With an empty or unknown name,
+# remove_buffers would take out every buffer, so the name is checked first.
+proc top_remove_pad {name} {
+  set block [ord::get_db_block]
+  if {$name eq "" || [$block findInst $name] eq "NULL"} {
+    error "top_post_grt: no padding buffer '$name' to take out"
+  }
+  set before [llength [$block getInsts]]
+  remove_buffers $name
+  if {[$block findInst $name] ne "NULL" || [llength [$block getInsts]] != $before - 1} {
+    error "top_post_grt: remove_buffers did not take out exactly $name"
+  }
+}
 proc top_bank_clock_arrivals {} {
   # Arrivals are read only after a timing update
   sta::worst_slack_cmd max
@@ -97,22 +113,13 @@ proc top_bank_clock_balance {} {
   dict for {region tap} $taps {
     set count [expr {int(floor(([dict get $tap slow] + [balance_lead $region] - $mean) / $step + 0.5))}]
     if {$count > 0} {
-      # Late: trim buffers out, each one's loads back onto its input net
+      # Late: trim buffers out
       set pads [lsort [lmap inst [$block getInsts] {
         if {![string match clk_pad_${region}_* [$inst getName]]} continue
         $inst getName
       }]]
       foreach name [lrange $pads 0 [expr {$count - 1}]] {
-        set inst [$block findInst $name]
-        set input [[$inst findITerm A] getNet]
-        set output [[$inst findITerm Y] getNet]
-        foreach iterm [$output getITerms] {
-          if {[$iterm getInst] eq $inst} continue
-          $iterm disconnect
-          $iterm connect $input
-        }
-        odb::dbInst_destroy $inst
-        odb::dbNet_destroy $output
+        top_remove_pad $name
         incr tap_removed
       }
       if {[llength $pads] < $count} {
@@ -127,22 +134,13 @@ proc top_bank_clock_balance {} {
   foreach bank [lsort [dict keys $arrivals]] {
     set count [expr {int(floor(([dict get $arrivals $bank] - $median) / $step + 0.5))}]
     if {$count > 0} {
-      # Late: padding buffers out, each one's load back onto its input net
+      # Late: padding buffers out
       set pads [lsort [lmap inst [$block getInsts] {
         if {![string match ${bank}_clk_pad_* [$inst getName]]} continue
         $inst getName
       }]]
       foreach name [lrange $pads 0 [expr {$count - 1}]] {
-        set inst [$block findInst $name]
-        set input [[$inst findITerm A] getNet]
-        set output [[$inst findITerm Y] getNet]
-        foreach iterm [$output getITerms] {
-          if {[$iterm getInst] eq $inst} continue
-          $iterm disconnect
-          $iterm connect $input
-        }
-        odb::dbInst_destroy $inst
-        odb::dbNet_destroy $output
+        top_remove_pad $name
         incr removed
       }
       if {[llength $pads] < $count} {
