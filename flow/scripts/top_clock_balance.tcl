@@ -26,6 +26,13 @@ set step 18.0
 # (padding, FF/SS 1 / 1.7), so the two corners centre on zero at
 # x = (5.6 + 14.4) / 1.59, about 12.6 ps: the banks aim 20 ps early.
 set bank_lead 20.0
+# The row C taps' feed crosses row B on M7 and comes out slower than the
+# placement estimate: after routing, T8's row C taps stood 50.1 and 30.4 ps
+# after the top's mean, and T9's first global route read +49.2 and +11.9
+# ps (T8's +40.7 and +20.0). They aim two padding steps early here, and the
+# global route trims each of them again (top_post_grt.tcl), with trim
+# buffers to take out or add on either side.
+set ::row_c_lead 36.0
 
 # The bank's own insertion at each corner, from its views
 set view_dir [file dirname [lindex $::env(ADDITIONAL_LEFS) 0]]

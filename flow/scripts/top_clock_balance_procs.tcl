@@ -67,8 +67,13 @@ proc balance_bank_pins {} {
   return [lsort [lmap pin [get_pins u_bank*/clk] {get_full_name $pin}]]
 }
 
+# How far a tap aims before the goal: the port registers' taps by
+# ::port_lead, and the row C taps by ::row_c_lead, which the tree stage and
+# the global route each set
 proc balance_lead {region} {
-  return [expr {[string match ports_* $region] ? $::port_lead : 0.0}]
+  if {[string match ports_* $region]} { return $::port_lead }
+  if {[string match row_c_* $region]} { return $::row_c_lead }
+  return 0.0
 }
 
 # Buffers ahead of a pin, beside the cell that owns it

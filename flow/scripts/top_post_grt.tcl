@@ -43,6 +43,10 @@ set ::top_post_grt_dir [file dirname [info script]]
 # taps to -23.3 and +7.7 ps on the global route, where T8's routed layout
 # read them 9 to 10 ps later than its global route did.
 source [file join $::top_post_grt_dir top_clock_balance_procs.tcl]
+# Here the row C taps aim at the mean itself: routed, T8's taps read from
+# 10.9 ps earlier (east) to 10.4 ps later (row C 1) against the mean than on
+# its global route, so no tap stands apart there.
+set ::row_c_lead 0.0
 proc top_tap_report {label taps mean} {
   set line [format "top_post_grt: taps %s, registers' mean %.1f ps at SS:" $label $mean]
   dict for {region tap} $taps {
