@@ -810,7 +810,10 @@ Holding the plan through the flow
   registers' skew, and the global route had read them +40.7 and +20.0 ps
   against its own mean (which lies about 65 ps after the routed mean for
   every tap alike). Taps and bank pins are measured once and edited in one
-  incremental route.
+  incremental route. So that a late row C tap has trims to give back, the
+  row C taps aim two padding steps (36 ps) before the goal after the tree:
+  T9's first global route, without that lead, read the row C 0 tap at
+  +49.2 ps with no trim left to take out.
 - The clock pins' slew limit is 60 ps at TT (the specification's limit).
   The trims stand beside their tap, driven over the hub's wire, and a
   register outside the listed regions (for example in the northwest arm above
