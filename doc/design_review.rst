@@ -311,6 +311,134 @@ built from it. Run T8 is the first build of the plan, on T7's placement.
        the row C region of its side.
      - T8's tree
 
+Review of the amended clock plan
+================================
+
+After runs T8 and T9 the plan was amended in four places: the banks aim
+20 ps before the goal, the row C taps 36 ps before it after the tree, each
+tap is trimmed again on the global route, and the bank's budget views keep
+10 ps to spare. A reviewer given only the requirements and the amended
+Clocks section worked the row C banks and taps, the port registers of each
+edge, a scan hop into row C and the spare's cost through it. Rows R-30 to
+R-41 are the findings; the text inconsistencies it listed (the goal rule
+without the leads, the row C taps' feed in the region table, the bank's scan
+input flop "at the goal or later", the port mean 13 ps before the mean) are
+corrected in the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 33 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R-30
+     - The bank lead is centred on the eight banks' average, while banks 6
+       and 7 carry no padding and part of their branch is wire that does
+       not get faster at FF, so they may stand 19 to 25 ps after the top's
+       mean at FF.
+     - serious
+     - None before the release run. The per-bank offsets at SS and FF are
+       read on its layout; a lead by row is the fix if row C misses.
+     - The release run 1.1 (run T9): banks 6 and 7 +29.6 and +35.8 ps after the
+       top's mean at FF (+8.3 and +15.8 at SS), a miss that stays open;
+       rows A and B -2.6 to +13.8 ps
+   * - R-31
+     - The goal rule as written left banks 6 and 7 at the goal, unable to
+       lead.
+     - minor
+     - Text: the goal is the latest mean plus its lead, as the flow
+       computes it.
+     - T9's tree: goal 624.5 ps at SS, banks 6 and 7 at 602.1 and 601.5
+   * - R-32
+     - T8's routed row C taps were 9.4 and 10.4 ps later against the mean
+       than on its global route, so a row C tap trimmed to the mean there
+       ends about 10 ps late.
+     - serious
+     - None: on T8 the other taps moved from -10.9 ps (east) to +8.3 ps
+       (band 1) between the two, so row C does not stand apart; hold is
+       repaired on the global route with a 15 ps margin and judged by the
+       Vt-swap stage and sign-off on the routed layout.
+     - The release run 1.1 (T9): row C 0 -3.7 and row C 1 +2.7 ps after the
+       global route's trim, +14.9 and +45.7 ps routed at SS; the row C 1 tap
+       sets the spread at FF (72.3 ps, missed) and stays open
+   * - R-33
+     - The west and east port taps against 35 ps.
+     - none
+     - None needed.
+     - The release run 1.1 (T9): west ports +3.5, east ports -10.0 ps from the
+       top's mean at SS
+   * - R-34
+     - Port-path registers in a row C tap (the bank reset registers of
+       banks 6 and 7 on ``rst_n``'s path) are trimmed to the mean, not 15 ps
+       before it.
+     - serious
+     - None before the release run; the source ports' registers join their
+       edge's port tap by name wherever they are placed. The port registers'
+       figure is read on the release run's layout.
+     - The release run 1.1 (T9): port registers within 31.8 ps of their mean at
+       SS and 32.7 ps at FF, the latest ``g_bank_reset[6]`` in row C 0
+   * - R-35
+     - A row C tap with the least need in its column shortens the shared
+       chain instead of gaining trims, and is left with none to give back.
+     - serious
+     - None: the lead is taken from the shared chain of the column, and the
+       other taps of the column get the trims, so a row C tap aims 36 ps
+       early with no trims and the global route adds trims to it where it is
+       early.
+     - T9's global route: row C 0 -3.8 ps and row C 1 -13.4 ps against the
+       mean before the trim (without the lead row C 0 read +49.2 ps), one
+       trim added to row C 1
+   * - R-36
+     - Scan hops from a band leaf into a row C leaf are ordered on the lead
+       after the tree and reversed once the global route trims row C.
+     - minor
+     - None: the hold repair on the global route buffers the few such hops,
+       and sign-off judges shift-mode hold on the routed layout.
+     - The release run 1.1 (T9): 115 hold buffers on scan hops; shift-mode hold
+       +5.0 ps at FF, flat
+   * - R-37
+     - The 10 ps hold spare on every bank input could add more hold buffers
+       than the 3,000 allowed.
+     - minor
+     - Counted on the layout by ``checks/hold_buffers.py``.
+     - The release run 1.1 (T9): 1,750 hold buffers, 535 of them at bank
+       edges (T8: 438)
+   * - R-38
+     - The spare's buffers against the 4,500 um2 cell area goal.
+     - none
+     - Counted by sign-off's goal.
+     - The release run 1.1 (T9): 4,406.4 um2
+   * - R-39
+     - At SS the budget view's raised output delays make hold from a bank's
+       outputs look better than it is, in the flow's repairs and in the Vt
+       swap's setup step.
+     - serious
+     - None: hold is repaired and judged at FF, where the budget view keeps
+       the true (lowered) output arcs; sign-off times SS hold on the true
+       views.
+     - The release run 1.1 (T9): sign-off's hold +14.1 ps at SS and
+       +5.0 ps at FF
+   * - R-40
+     - The Vt swap on the budget views swaps more cells to SLVT and lowers
+       hold on the paths through them.
+     - minor
+     - None: each swap is kept only where hold at FF keeps its 4 ps floor,
+       and the SLVT share is counted on the layout.
+     - The release run 1.1 (T9): 37 swaps, SLVT 7.3%, hold +5.0 ps at FF in
+       both modes after the swap
+   * - R-41
+     - The clock slew limit is stated at TT, while the requirements ask for
+       the tree to meet it at the slow corner.
+     - none
+     - None: that requirement applies where the SDC limits the clock paths'
+       slew, and the project's SDC does not; the 60 ps limit is sign-off's
+       own clock check, read at TT.
+     - The release run 1.1 (T9): sign-off's clocks check passes, worst clock
+       pin slew 42.1 ps at TT
+
 Findings that need a layout
 ===========================
 

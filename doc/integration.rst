@@ -34,41 +34,57 @@ Setup is checked at SS, 0.63 V, 100 C and hold at SS and FF, with 5% OCV and
 with 30 ps of setup and 8 ps of hold uncertainty on both clocks.
 
 The clocks' insertion delay from the ``clk`` and ``pclk`` pins to the
-registers, measured flat on run T7 and again in the release run 1.0 with
-the same result (``make clock-report``, midway between
-early and late arrival), is as follows. The port budgets below count from the
-mean arrival, so a die that times our ports against its own clock pin must
-add it.
+registers, measured flat in the release run 1.1 (``make clock-report`` on
+its sign-off parasitics, midway between early and late arrival; the top is
+that of run T9), is as follows. Release 1.0's figures are beside the ones
+that changed. The port budgets below count from the mean arrival, so a die
+that times our ports against its own clock pin must add it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 16 16 16 18
+   :widths: 30 16 14 16 14 10
 
    * - Registers
      - Mean at SS
      - Skew at SS
      - Mean at FF
      - Skew at FF
+     - 1.0, SS
    * - the top's ``clk`` registers
-     - 654.2 ps
-     - 160.0 ps
-     - 411.9 ps
-     - 120.7 ps
+     - 604.0 ps
+     - 76.2 ps
+     - 388.6 ps
+     - 72.3 ps
+     - 654.2, 160.0 ps
    * - the top's ``clk`` port registers
-     - 657.1 ps
-     - 88.7 ps
-     - 421.3 ps
-     - 71.4 ps
+     - 600.2 ps
+     - 53.1 ps
+     - 384.2 ps
+     - 44.7 ps
+     - 657.1, 88.7 ps
+   * - the banks' ``clk`` pins
+     - 357.2 ps
+     - 30.9 ps
+     - 245.6 ps
+     - 37.9 ps
+     - 18.7 ps skew
    * - every ``clk`` register, banks included
-     - 660.9 ps
-     - 160.0 ps
-     - 425.0 ps
-     - 120.7 ps
+     - 603.6 ps
+     - 85.0 ps
+     - 400.6 ps
+     - 83.5 ps
+     - 660.9, 160.0 ps
    * - the ``pclk`` registers
-     - 73.0 ps
+     - 72.5 ps
      - 3.0 ps
-     - 43.7 ps
-     - 3.4 ps
+     - 43.4 ps
+     - 3.2 ps
+     - 73.0, 3.0 ps
+
+Inside each bank the registers are clocked 246.4 ps at SS and 156.5 ps at FF
+after its ``clk`` pin on average, with 50.2 and 45.6 ps of skew. Banks 6 and
+7, in row C, are the latest: their registers' means are 612.3 and 619.8 ps
+at SS and 418.2 and 424.4 ps at FF, 30 to 36 ps after the top's mean at FF.
 
 ``rst_n`` (core) and ``presetn`` (APB) are active low and may be asserted
 asynchronously. They are released inside the block by a synchronizer in their
@@ -361,21 +377,18 @@ writes the ``[power]`` table of the top's sign-off configuration.
 Sign-off status
 ===============
 
-Both levels are signed off in release 1.0: one ``make signoff`` at the
-release bars from a clean checkout of commit a89e06f rebuilt both levels
-and ended in ``SIGNOFF PASS`` for each, with every own check passing. It
-reproduced the bank's run R6 and the top's run T7 exactly, and the figures
-below name those runs. T7 meets setup and hold at every corner in both
-modes (setup +6.0 ps at SS, hold +2.9 ps at FF), and flat timing across
-both levels is met (setup +6.0 ps at SS, hold +4.2 ps at FF in ``func``).
-The bank port budgets hold at every placement, as given in the interface
-specification. No miss stands; the thin margins are listed in the README.
+Both levels are signed off in release 1.1: one ``make signoff`` at the
+release bars from a clean checkout of commit b212c8e rebuilt both levels and
+ended in ``SIGNOFF PASS`` for each. It reproduced the bank's run R6 and the
+top's run T9 exactly, and the figures below name those runs. T9 meets setup
+and hold at every corner in both modes (setup +16.9 ps at SS, hold +5.0 ps
+at FF), and flat timing across both levels is met (setup +16.9 ps at SS,
+hold +4.2 ps at FF in ``func`` and +5.0 ps in ``shift``). The bank port
+budgets hold at every placement, as given in the interface specification.
+Three targets of the release stand open (the spread of the top's registers
+at FF, banks 6 and 7 against the top's mean at FF, and 0.2 ps of the 10 ps
+spare at bank 7's ``scan_in[1]``); the README lists them with their causes.
 
 Timing at the SRAM pins, power and IR drop rest on the SRAM's typical-only
 view and are estimates. The bump pitch (40 um a rail) is an assumption.
-On run T7, sign-off's drop is 1.63% on VDD and 1.56% on VSS, under the top's
-2.0% share, although its solver still takes each bank's current at one node.
-The top's own cells read 0.95% and 1.03%, and summed with the bank's own drop
-1.47% and 1.58%. With one bank at its peak window (75.84 mW) and its current
-drawn at its taps, both rails stay within 3% at every placement (VDD 1.59%
-and VSS 1.71% at worst, summed with the bank's own drop).
+IR_TEXT

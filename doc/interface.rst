@@ -592,11 +592,13 @@ beside the true view): each input's setup check is raised to 400 ps less the
 bank's mean insertion and the top's 30 ps of uncertainty, each hold check to
 the insertion plus 25 ps less the 8 ps of hold uncertainty, and at the slow
 corner each output's delay from ``clk`` to the insertion plus what its budget
-leaves of the cycle (400 ps, and 220 ps for ``ctl_busy``). Scan inputs
+leaves of the cycle (400 ps, and 220 ps for ``ctl_busy``), each raised by
+another 10 ps, the spare that release 1.1 keeps in every budget. Scan inputs
 are raised like every other input, since the bank's own timing holds them to
 the same budget in ``func``. Scan outputs keep their true delays, and
 ``scan_en`` and ``test_mode``, which change only between modes, their true
-setup checks. Sign-off and flat timing read the true views, and
+setup checks. The top's repairs and its Vt swap on the routed layout read
+these copies. Sign-off and flat timing read the true views, and
 ``checks/port_budgets.tcl`` judges the budgets on the routed design.
 
 A Liberty view gives each output one arc from ``clk``, and the model takes
@@ -629,11 +631,13 @@ register, 121 ps after the mean clock arrival at SS in R5's view at its
 lightest load and 143 ps at the 10 fF load. The top therefore gets 780 ps,
 and the bank keeps 190 ps after the 30 ps of uncertainty.
 
-The measured figures of the release run 1.0 (``make port-budgets`` in
-``make signoff`` from a clean checkout of commit a89e06f, on its sign-off
-netlists and parasitics, flat, mode ``func``; the result is byte for byte
-that of run T7, top flow at fc36f3c) meet the budgets at every placement. The worst pin of each kind is
-named; an output's figure is the one with the least room to its own budget.
+The measured figures of the release run 1.1 (``make port-budgets`` in
+``make signoff`` from a clean checkout of commit b212c8e, on its sign-off
+netlists and parasitics, flat, mode ``func``; the top is that of run T9)
+meet the budgets at every placement. Release 1.1 asks for 10 ps to spare
+in every budget; every pin has it but one, below. The worst pin of each
+kind is named; an output's figure is the one with the least room to its
+own budget.
 
 .. list-table::
    :header-rows: 1
@@ -645,56 +649,58 @@ named; an output's figure is the one with the least room to its own budget.
      - Output max at SS (600; ``ctl_busy`` 780)
      - Bank's mean arrival at SS
    * - 0
-     - 475.9 (``wr_data[503]``)
-     - 31.2 (``scan_in[2]``)
-     - 476.5 (``out_valid``)
-     - 663.6 ps
+     - 564.0 (``wr_data[507]``)
+     - 36.1 (``scan_in[1]``)
+     - 432.4 (``out_valid``)
+     - 603.1 ps
    * - 1
-     - 403.0 (``scan_in[0]``)
-     - 32.5 (``scan_in[2]``)
-     - 675.8 (``ctl_busy``)
-     - 659.5 ps
+     - 447.9 (``wr_data[319]``)
+     - 37.3 (``scan_in[1]``)
+     - 384.1 (``out_valid``)
+     - 605.9 ps
    * - 2
-     - 589.4 (``wr_data[409]``)
-     - 32.2 (``scan_in[2]``)
-     - 510.6 (``out_valid``)
-     - 654.2 ps
+     - 573.0 (``wr_data[510]``)
+     - 37.2 (``scan_in[1]``)
+     - 460.2 (``out_valid``)
+     - 587.9 ps
    * - 3
-     - 470.4 (``wr_data[503]``)
-     - 31.3 (``scan_in[2]``)
-     - 476.7 (``out_valid``)
-     - 665.3 ps
+     - 557.6 (``wr_data[507]``)
+     - 36.5 (``scan_in[1]``)
+     - 371.4 (``out_valid``)
+     - 604.8 ps
    * - 4
-     - 394.8 (``wr_data[358]``)
-     - 34.9 (``wr_data[158]``)
-     - 302.5 (``out_valid``)
-     - 663.7 ps
+     - 431.2 (``wr_data[316]``)
+     - 37.0 (``scan_in[1]``)
+     - 256.2 (``out_valid``)
+     - 607.4 ps
    * - 5
-     - 556.1 (``wr_data[325]``)
-     - 31.9 (``scan_in[2]``)
-     - 385.3 (``out_valid``)
-     - 654.2 ps
+     - 571.7 (``wr_data[142]``)
+     - 37.0 (``scan_in[1]``)
+     - 399.4 (``out_valid``)
+     - 587.7 ps
    * - 6
-     - 596.8 (``wr_data[325]``)
-     - 30.6 (``scan_in[2]``)
-     - 652.7 (``ctl_busy``)
-     - 659.9 ps
+     - 581.2 (``wr_addr[36]``)
+     - 35.2 (``scan_in[1]``)
+     - 416.6 (``out_valid``)
+     - 612.3 ps
    * - 7
-     - 535.1 (``wr_data[325]``)
-     - 30.9 (``scan_in[2]``)
-     - 629.3 (``ctl_busy``)
-     - 673.7 ps
+     - 541.4 (``wr_data[328]``)
+     - 34.8 (``scan_in[1]``)
+     - 337.7 (``out_valid``)
+     - 619.8 ps
 
-The closest input to its maximum is ``wr_data[325]`` at bank 6 (596.8 ps of
-600 ps at SS), and the closest to the minimum ``scan_in[2]`` at bank 6
-(30.6 ps at FF), a scan loop-back. ``ctl_busy`` takes up to 675.8 ps
-(bank 1) of its 780 ps. The banks' mean register arrivals now lie within
-19.5 ps of one another at SS (654.2 to 673.7 ps). In T6 row C's banks were
-clocked 38 and 69 ps after the top's mean, which left bank 6's
-``wr_data[117]`` at 24.9 ps against the 25 ps minimum at FF; the flow now
-balances the banks' clk pins again on the global route, where the branches
-that cross row B read their routed length. The check names only the worst
-pin of each kind.
+The closest input to its maximum is ``wr_addr[36]`` at bank 6 (581.2 ps of
+600 ps at SS, 18.8 ps to spare; release 1.0: ``wr_data[325]``, 596.8 ps),
+and the closest to the minimum ``scan_in[1]`` at bank 7 (34.8 ps at FF,
+9.8 ps to spare against the 10 asked), a scan hop into the bank. Every
+output keeps over 100 ps, and ``ctl_busy`` is nowhere the output with the
+least room. The banks' mean register arrivals lie within 32.1 ps of one
+another at SS (587.7 to 619.8 ps), banks 6 and 7 the latest, and the top's
+registers' mean is 604.0 ps. In T6 row C's banks were clocked 38 and 69 ps
+after the top's mean, which left bank 6's ``wr_data[117]`` at 24.9 ps
+against the 25 ps minimum at FF; the flow balances the banks' clk pins again
+on the global route, where the branches that cross row B read their routed
+length. The check names only the worst pin of each kind.
 
 
 Scan ports

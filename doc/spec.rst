@@ -636,8 +636,8 @@ their pin (mean, from the bank's views of run R6). The top's registers must
 therefore reach their mean arrival at about 560 ps at SS and 350 ps at FF,
 a little over 300 ps after their column point, and that insertion is the one
 that every tap must reach with its subtree. Each bank pin is finally padded
-(BUFx4f, 18 ps each at SS, 10 ps at FF) so that its registers' mean equals
-the top's.
+(BUFx4f, 18 ps each at SS, 10 ps at FF) so that its registers' mean lies at
+the banks' lead before the goal, given below.
 
 Register taps
 ~~~~~~~~~~~~~
@@ -667,7 +667,7 @@ region (buffers every 60 um, leaf clusters of at most 20 registers within
    * - row C 0
      - registers in the channel below bank 6
      - 24
-     - c0, row C branch
+     - c0, over row B
    * - band 1
      - band registers from x = 129 to 267 um
      - 815
@@ -675,7 +675,7 @@ region (buffers every 60 um, leaf clusters of at most 20 registers within
    * - row C 1
      - registers in the channel below bank 7
      - 68
-     - c1, row C branch
+     - c1, over row B
    * - band 2
      - band registers from x = 267 um to bank 2's east edge
      - 982
@@ -697,9 +697,11 @@ of its column. The hub is reached through a chain of BUFx4f padding, shared
 by the column's taps, and each tap has a trim of its own. After the subtrees
 are built, the flow measures each tap's mean register arrival at SS on the
 placement's parasitics and sets the padding so that every tap reaches the
-common goal. The goal is the latest of the taps' own means and of the banks'
-register means (pin arrival plus the bank's insertion), so that padding only
-ever adds delay, on either side. The shared chain is
+common goal, less its lead. The goal is the latest of the taps' own means and
+of the banks' register means (pin arrival plus the bank's insertion), each
+plus its lead, so that padding only ever adds delay, on either side. A row C
+tap is fed from its column's hub by a BUFx12f at the band's top edge, whose
+wire crosses row B as the row C bank branches do. The shared chain is
 the least padding that the column's taps need, and each trim the rest. With
 about 130 ps in a subtree, about 150 to 180 ps of padding remains at SS,
 eight or nine BUFx4f per column at 18 ps each.
@@ -709,7 +711,7 @@ check is taken against the mean register arrival, early on the reference
 and late at the port register, so every picosecond by which the port
 registers lead the mean is a picosecond less of hold buffering on each of
 the 656 source inputs (8 sources of 82 bits). The port registers' own mean
-then lies about 13 ps before the mean of all registers, and the 15 ps lead
+then lies about 15 ps before the mean of all registers, and the 15 ps lead
 and half a padding step leave each port subtree about 15 ps of room inside
 the 35 ps target. The reference that the constraints take for the mean is a
 register clock pin near it, measured at each corner in its own session, so
@@ -769,7 +771,7 @@ the launch leaf to be later by about 5% of each side's clock below the tap
 plus the hold uncertainty, about 15 ps, and a hop between columns by about
 50 ps, so the repair still buffers those few hops. So it does the last hop of
 each chain, from its earliest leaf into the bank's scan input, whose flop
-is clocked at the goal or later (eight hops).
+is clocked within about 20 ps of the goal (eight hops).
 
 Holding the plan through the flow
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -402,7 +402,57 @@ the RTL and flow the run was made from.
      - 0
      - 4,435
      - 786d6b3
+   * - T9
+     - cre_top
+     - global route with the tap trim, before the row C lead: stopped (row C 0 +49.2 ps with no trim to take out)
+     - not read
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not measured
+     - aae365a
+   * - T9
+     - cre_top
+     - global route and repair, taps trimmed, banks 20 ps and row C taps 36 ps early, budget views with 10 ps to spare
+     - +2.5 (``u_bank6/scan_in[0]``, budget view)
+     - 0
+     - +15.0 (1,750 hold buffers, 1,618 after the tree)
+     - 0
+     - not routed
+     - not measured
+     - b212c8e
+   * - T9
+     - cre_top
+     - detailed route, extracted, before and after the Vt swap (budget views; true views before it the same)
+     - -6.5 to +15.4
+     - not read
+     - +5.0
+     - 0
+     - 0
+     - 4,406
+     - b212c8e
+   * - T9
+     - cre_top
+     - GDS, full sign-off (true views, ``--record``), ``SIGNOFF PASS``
+     - +16.9 (``u_align.base[0]`` into a window copy)
+     - 0
+     - +5.0 (at FF, both modes)
+     - 0
+     - 0
+     - 4,406
+     - b212c8e
+   * - 1.1
+     - both
+     - release run: ``make signoff`` from a clean checkout, GDS, full sign-off of both levels at the release bars, ``SIGNOFF PASS``; equal to R6 and T9
+     - bank +43.8, top +16.9
+     - 0
+     - bank +4.2, top +5.0
+     - 0
+     - 0
+     - 4,076 and 4,406
+     - b212c8e
 
 Records of these runs are in ``runs/records/``. Layout pictures (the top's
-of T8 with its clock distribution in ``cre_top_clock.png``, the bank's of R6) are in ``runs/pictures/`` (blue cells, dark blue flops, grey SRAMs, green banks,
+of T9, which the release run 1.1 reproduced, with its clock distribution in ``cre_top_clock.png``, the bank's of R6) are in ``runs/pictures/`` (blue cells, dark blue flops, grey SRAMs, green banks,
 pink the sequencer's notch, red signal pins).
