@@ -391,4 +391,10 @@ spare at bank 7's ``scan_in[1]``); the README lists them with their causes.
 
 Timing at the SRAM pins, power and IR drop rest on the SRAM's typical-only
 view and are estimates. The bump pitch (40 um a rail) is an assumption.
-IR_TEXT
+In the release run 1.1 (run T9), sign-off's drop is 1.63%, under the top's
+2.0% share, although its solver still takes each bank's current at one node.
+The top's own cells read 0.83% and 0.86% (1.0: 0.95% and 1.03%), and summed
+with the bank's own drop 1.34% and 1.41%. With one bank at its peak window
+(75.84 mW) and its current drawn at its taps, both rails stay within 3% at
+every placement (VDD 1.59% and VSS 1.71% at worst, summed with the bank's
+own drop).

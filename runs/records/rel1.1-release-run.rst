@@ -49,13 +49,13 @@ Stage times
      - 1 h 41 min (the routing check ended last, 6,003 s after the start)
    * - own checks, three groups side by side (IR; flat; netlist)
      - 04:13
-     - OWN_TIME
+     - 31 min (IR 31, flat 10, netlist 5)
    * - hand-off package
-     - HANDOFF_FROM
-     - HANDOFF_TIME
+     - 04:45
+     - 1 min
    * - in all
      - 00:07
-     - TOTAL_TIME
+     - 4 hours 38 minutes
 
 Verdicts
 ========
@@ -81,9 +81,36 @@ Verdicts
 Own checks
 ==========
 
-OWN_CHECKS
+All passed (``make signoff: every step passed``), and the result files of
+the flat group are byte for byte those of T9's own checks in the working
+tree:
+
+- flat timing: setup +16.9 ps at SS, hold +4.2 ps at FF in ``func`` (inside
+  bank 0, the bank's own path), +5.0 ps in ``shift``;
+- latency report: 5 cycles from every source to every bank's SRAM write, 4
+  from every bank to the egress port;
+- port budgets at all eight placements: input maximum 581.2 ps (bank 6,
+  ``wr_addr[36]``), input minimum 34.8 ps at FF (bank 7, ``scan_in[1]``),
+  which passes the check's 25 ps but not the release's 10 ps spare by
+  0.2 ps;
+- clock report: the top's registers 580.2 to 656.4 ps at SS (76.2) and
+  72.3 ps at FF, the banks' means 587.7 to 619.8 ps at SS against the top's
+  604.0 ps;
+- hold buffers 1,750 of at most 3,000;
+- IR: the top's own cells 0.83% and 0.86%, summed with the bank 1.34% and
+  1.41%, the peak case 1.71% at worst (VSS, bank 0);
+- scan shift through 4 bank and 9 top chains (38,301 scan flops at the top),
+  SLVT share (bank 13.8%, top 7.3%), the four-state simulation.
+
+The hand-off package has 35 files (manifest at b212c8e). Excerpts of the own
+checks' results are in ``runs/reports/rel1.1/``.
 
 Not checked
 ===========
 
-NOT_CHECKED
+- The run did not compare the lock, since the clean clone had no lock
+  folder beside it; ``signoff lock`` passes in the working tree.
+- The own checks do not judge the release's clock targets; the clock
+  report's figures were read against them by hand, and three are missed
+  (README, Status).
+- The hand-off's files were not compared with those built from T9.

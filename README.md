@@ -17,7 +17,7 @@ Release 1.1 replaces the top's clock tree with a distribution planned from
 the floorplan (specification, Clocks) and gives each source port a copy of
 the enable mask (`CHANGES.md`). Its figures come from the release run 1.1,
 one `make signoff JOBS=8 SIGNOFF_FLAGS=--release` from a clean checkout of
-commit b212c8e, in one go (REL_TIME on the 15-core machine; record
+commit b212c8e, in one go (4 hours 38 minutes on the 15-core machine; record
 `runs/records/rel1.1-release-run.rst`). It rebuilt both levels from the
 committed files: the bank equals R6 and the top equals run T9 (record
 `runs/records/t9-top-tap-trim-leads-spare.rst`), figure for figure, so the
@@ -38,7 +38,7 @@ the 10 ps spare in one bank input's minimum.
 | Bank port budgets | met with 10 ps to spare at every placement | input maximum 581.2 ps at SS (bank 6 `wr_addr[36]`, 18.8 ps to spare), outputs 460.2 ps at most (bank 2 `out_valid`); missed by 0.2 ps: input minimum 34.8 ps at FF (bank 7 `scan_in[1]`) against 25 + 10 | 3.2 ps to spare, 30.6 ps | port_budgets |
 | Top cell area | at most 4,500 um2 | 4,406.4 um2, 31,582 cells | 4,852.9 um2, 37,914 cells | slvt_share; sign-off goal |
 | Workload power | at most 343.9 mW | 340.5 mW | 343.95 mW | sign-off goal |
-| SLVT share, scan shift, four-state, latency, IR | as in 1.0 | 7.3%; 9 top chains (38,301 scan flops) and 4 bank chains pass; pass; 5 cycles at every bank and 4 to egress; IR_FIGS | 18.0%; pass; pass; same; 0.95%, 1.03%; 1.47%, 1.58%; 1.59%, 1.71% | own checks |
+| SLVT share, scan shift, four-state, latency, IR | as in 1.0 | 7.3%; 9 top chains (38,301 scan flops) and 4 bank chains pass; pass; 5 cycles at every bank and 4 to egress; the top's own cells 0.83% and 0.86%, summed 1.34% and 1.41%, with one bank at its peak 1.59% (VDD) and 1.71% (VSS) at worst | 18.0%; pass; pass; same; 0.95%, 1.03%; 1.47%, 1.58%; 1.59%, 1.71% | own checks |
 | Sign-off | `SIGNOFF PASS` at the release bars | SIGNOFF_FIG | `SIGNOFF PASS` | release run |
 
 The table below gives the specification's targets with release 1.1's
@@ -72,7 +72,7 @@ drop rest on the SRAM's typical-only Liberty view and are estimates.
 | Coverage | 90% of lines and branches | 100% and 100% at both levels (top 811 lines and 256 branches, bank 354 and 70) | coverage in the release run (the same at 6f1e688) |
 | Mutants | 26 of 30, and 14 of 20 in control | default draw (seed 1): top 30 of 30 and 20 of 20, bank 29 of 30 and 18 of 20 (survivors 12, 105 and 106, see Status); seed 2: top 30 of 30 and 15 of 20, bank 30 of 30 and 16 of 20 | seed 1 in the release run; seed 2 at 6f1e688 |
 | Static IR drop | bank 1.0%, top 2.0% per rail, 3% summed | bank 0.51% VDD, 0.55% VSS; top 1.63% at sign-off (the node it gives each bank's current), its own cells 0.83% and 0.86% (1.0: 0.95%, 1.03%); summed 1.34% and 1.41% (1.0: 1.47%, 1.58%) | R6; T9 |
-| IR drop with one bank at its peak | 3% summed per rail | IR_PEAK_ROW | ir_peak on T9 |
+| IR drop with one bank at its peak | 3% summed per rail | within 3% at all eight placements on both rails: worst VDD 1.59% (bank 4 at peak), VSS 1.71% (bank 0), the top at the bank's taps plus the bank's own 0.72% and 0.63% (1.0: the same to the hundredth) | ir_peak on T9 |
 | Scan shift through every chain | every chain | 4 bank chains, 9 top chains (38,301 scan flops) | scan_shift on R6 and T9 |
 | Flat timing across both levels | met, extracted parasitics | met: setup at SS +16.9 ps, hold at FF +4.2 ps in `func` and +5.0 ps in `shift` (1.0: +6.0, +4.2, +6.5 ps) | flat_timing on T9 |
 | Banks' clk pins against the top's mean arrival less the bank's insertion | within the port budgets | banks' mean register arrival 587.7 to 619.8 ps at SS against the top's 604.0 ps (1.0: 654.2 to 673.7 against 654.2); clk pins within 30.9 ps of one another (1.0: 18.7 ps) | clock_report on T9 |
@@ -121,8 +121,8 @@ reports on the flat design; the netlist checks), each group's output in
 `build/signoff-logs/`; a failing step, or a group that does not reach its
 end, fails the target once every group is done. `SIGNOFF_FLAGS=--release`
 runs both levels' sign-off at the release bars. The release run 1.1 took
-REL_TIME from a clean checkout with `JOBS=8` (the top's sign-off
-REL_SIGNOFF_TIME). Each of these is also a target of its own, as is
+4 hours 38 minutes from a clean checkout with `JOBS=8` (the top's sign-off
+1 hour 41 minutes). Each of these is also a target of its own, as is
 `make pin-order` (`doc/pins/`, generated). Other targets:
 `make bench`, `make coverage`, `make mutants`, `make model`, `make vectors`,
 and the flow stages in `flow/flow.mk`.
@@ -209,7 +209,8 @@ Open:
 
 - Three targets of release 1.1 are missed in its release run (table
   above), each after two attempts (T8, T9), and stay open with their best
-  figure:
+  figure. Release 1.1 is not tagged until a third attempt has been made on
+  them; tag v1.0 stays the last tag:
   - the spread of the top's registers at FF, 72.3 ps against 60 (T8:
     55.0 ps, which met it): the row C 1 tap came 45.7 ps (SS) and 49.4 ps
     (FF) after the top's mean once routed, where its global route read
