@@ -15,8 +15,9 @@ command:
 The run started at 00:07 on 2026-12-28, on the 15-core machine with 47 GB
 of memory; the flows ran at eight threads (``FLOW_CORES``, the default),
 sign-off at eight jobs. Nothing from an earlier build was present. A first
-start at 23:25 the evening before was stopped by hand 41 minutes in, during
-the top's synthesis, and the folder was emptied before this one.
+start at 23:25 the evening before was stopped 41 minutes in, during the
+top's synthesis, by a command meant for another build in the working tree;
+its folders were emptied and the run started again from the clone.
 
 For most of the run other work shared the machine: the detailed route of
 run T9 (the same flow commit, in the working tree's build folder) beside the
