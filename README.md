@@ -97,10 +97,9 @@ The test command is `make ci`, which `.ci/run` calls. It runs, side by side,
   placed databases, the floorplan and scan check (`flow/check_floorplan.py`)
   and the four-state simulation.
 
-It passed in 18 minutes on a clean clone of commit 786d6b3 (empty HOME),
-beside the bank's sign-off and T8's IR peak case (25 minutes on a89e06f in
-release 1.0). It was not run by hand on the release commit b212c8e; the
-flow stages that it runs changed there only in the bank's budget views.
+It passed in 23 minutes on a clean clone of commit af59d2b (empty HOME),
+the release commit b212c8e with documents on top (18 minutes on 786d6b3
+for T8, 25 minutes on a89e06f in release 1.0).
 
 `make signoff` builds both levels to GDS (in the release run 1.1 the bank
 took 35 minutes with its views and the top 1 hour 50 minutes on eight threads,
