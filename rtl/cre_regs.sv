@@ -186,8 +186,11 @@ module cre_regs
   end
 
   // Counters, cleared through CLEAR
+  // skew_max takes CURRENT one edge after it steps, so a read returns the
+  // larger of the two as MAX to keep MAX at least CURRENT in every read.
   logic                        counter_clear;
   logic [WINDOW_INDEX_WIDTH:0] skew_max;
+  logic [WINDOW_INDEX_WIDTH:0] skew_max_read;
 
   assign counter_clear = write_command & select_clear & command_wdata[0];
 
@@ -198,6 +201,8 @@ module cre_regs
       skew_max <= skew_current;
     end
   end
+
+  assign skew_max_read = (skew_current > skew_max) ? skew_current : skew_max;
 
   // Saturating stall counters
   // Each counter is kept as two halves. The upper half steps on the edge
@@ -241,7 +246,7 @@ module cre_regs
         select_ctrl: response_rdata = 32'(mask);
         select_window: response_rdata = 32'(base);
         select_status: response_rdata = {duplicate_flag, window_flag, frame_flag, 7'b0, idle};
-        select_skew: response_rdata = {16'(skew_max), 16'(skew_current)};
+        select_skew: response_rdata = {16'(skew_max_read), 16'(skew_current)};
         select_stall: response_rdata = {count_high[0], count_low[0]};
         select_egress_stall: response_rdata = {count_high[1], count_low[1]};
         default: response_rdata = '0;
