@@ -35,6 +35,9 @@ BANK_VIEW_STAGE ?= 6_final
 BANK_VIEW_FROM := $(if $(filter 4_cts,$(BANK_VIEW_STAGE)),cts,final)
 
 FLOW_COMMON := flow/common.mk
+
+# Sourced by both SDCs and by the top's clock scripts
+SIGNOFF_SDC_PROCS := /opt/signoff/sdc.tcl
 FLOW_SETTINGS := --var 'FLOW_DONT_USE=$(FLOW_DONT_USE)'
 
 # $(call orfs,LEVEL,TARGETS,RTL): make's own log goes to LEVEL/STAGE.log
@@ -87,7 +90,7 @@ $(BANK_BUILD)/synth.done: $(BANK_BUILD)/synth.sum
 # Bank floorplan: die, register files, pins, scan flops, taps and grid
 $(BANK_BUILD)/floorplan.sum: $(BANK_BUILD)/synth.done FORCE
 	@python3 flow/stamp.py $@ $(BANK_RESULTS)/1_2_yosys.v $(FLOW_COMMON) flow/cre_bank/config.mk \
-		constraints/cre_bank.sdc flow/scripts/bank_floorplan.tcl flow/scripts/scan_replace.tcl \
+		constraints/cre_bank.sdc $(SIGNOFF_SDC_PROCS) flow/scripts/bank_floorplan.tcl flow/scripts/scan_replace.tcl \
 		flow/scripts/bank_pdn.tcl $(FLOW_SETTINGS)
 
 $(BANK_BUILD)/floorplan.done: $(BANK_BUILD)/floorplan.sum
@@ -165,7 +168,7 @@ $(TOP_BUILD)/synth.done: $(TOP_BUILD)/synth.sum
 # Top floorplan: the L, bank rows, pins, scan flops, taps and grid
 $(TOP_BUILD)/floorplan.sum: $(TOP_BUILD)/synth.done FORCE
 	@python3 flow/stamp.py $@ $(TOP_RESULTS)/1_2_yosys.v $(FLOW_COMMON) flow/cre_top/config.mk \
-		constraints/cre_top.sdc flow/scripts/top_floorplan.tcl flow/scripts/scan_replace.tcl \
+		constraints/cre_top.sdc $(SIGNOFF_SDC_PROCS) flow/scripts/top_floorplan.tcl flow/scripts/scan_replace.tcl \
 		flow/scripts/top_pdn.tcl flow/scripts/top_post_pdn.tcl flow/top_outline.py flow/cre_top/layer_rc.tcl \
 		$(BANK_VIEWS)/cre_bank.lef $(BANK_VIEWS)/cre_bank_slow.lib \
 		$(BANK_VIEWS)/cre_bank_fast.lib $(BANK_VIEWS)/cre_bank_slow_budget.lib \
@@ -189,7 +192,7 @@ $(TOP_BUILD)/place.done: $(TOP_BUILD)/place.sum
 $(TOP_BUILD)/cts.sum: $(TOP_BUILD)/place.done FORCE
 	@python3 flow/stamp.py $@ $(TOP_BUILD)/place.sum $(FLOW_COMMON) flow/cre_top/config.mk \
 		flow/scripts/top_pre_cts.tcl flow/scripts/top_clock_plan.tcl flow/scripts/top_post_cts.tcl flow/scripts/top_clock_balance.tcl \
-		flow/scripts/scan_leaf_order.tcl \
+		flow/scripts/top_clock_balance_procs.tcl flow/scripts/scan_leaf_order.tcl \
 		flow/scripts/post_cts.tcl $(BANK_VIEWS)/cre_bank_clk_slow.txt $(BANK_VIEWS)/cre_bank_clk_fast.txt $(FLOW_SETTINGS)
 
 $(TOP_BUILD)/cts.done: $(TOP_BUILD)/cts.sum
@@ -199,7 +202,8 @@ $(TOP_BUILD)/cts.done: $(TOP_BUILD)/cts.sum
 # Top global route; it stops on overflow
 $(TOP_BUILD)/grt.sum: $(TOP_BUILD)/cts.done FORCE
 	@python3 flow/stamp.py $@ $(TOP_BUILD)/cts.sum $(FLOW_COMMON) flow/cre_top/config.mk \
-		flow/scripts/top_pre_grt.tcl flow/scripts/top_post_grt.tcl flow/scripts/top_slew_repair.tcl $(FLOW_SETTINGS)
+		flow/scripts/top_pre_grt.tcl flow/scripts/top_post_grt.tcl flow/scripts/top_clock_balance_procs.tcl \
+		flow/scripts/top_slew_repair.tcl $(FLOW_SETTINGS)
 
 $(TOP_BUILD)/grt.done: $(TOP_BUILD)/grt.sum
 	$(call orfs,cre_top,do-5_1_grt)
