@@ -2,9 +2,9 @@
 Sycorax-CRE integration notes
 =============================
 
-``cre_top`` is one hard block for the chiplet, an L in a 509 x 382 um bounding
-box that leaves the northeast notch (x = 305 to 509 um, y = 210 to 382 um) to
-the collective sequencer. The notch is free of cells, wires and supply. The
+``cre_top`` is one hard block for the chiplet, an L in a 536.382 x 402.300 um
+bounding box that leaves the northeast notch (from x = 321.840 um and
+y = 221.130 um to the box's corner) to the collective sequencer. The notch is free of cells, wires and supply. The
 block contains eight instances of the hardened bank ``cre_bank``. Ports,
 registers and their outcomes are given in the Sycorax-CRE interface
 specification.
@@ -88,7 +88,8 @@ at SS and 418.2 and 424.4 ps at FF, 30 to 36 ps after the top's mean at FF.
 
 ``rst_n`` (core) and ``presetn`` (APB) are active low and may be asserted
 asynchronously. They are released inside the block by a synchronizer in their
-own domain, so both clocks must run during and after a reset.
+own domain, so ``clk`` must run during and after a reset. ``pclk`` may stop
+while no APB access is pending.
 
 .. list-table::
    :header-rows: 1
@@ -225,8 +226,9 @@ The egress is a standard valid/ready port. Chunks leave in index order, 32
 beats each, with ``egr_last`` on beat 31 and the chunk index on
 ``egr_chunk``. While ``egr_ready`` is 0 the outputs hold. At four lanes the
 egress carries one beat per cycle with ``egr_ready`` held at 1, and the next
-chunk follows without a gap. A core reset clears ``egr_valid`` at once, so the
-sink must discard a chunk that ends without ``egr_last``.
+chunk follows without a gap. A core reset clears ``egr_valid`` within three
+``clk`` cycles, so the sink must discard a chunk that ends without
+``egr_last``.
 
 .. list-table::
    :header-rows: 1
@@ -281,11 +283,14 @@ APB
 
 The register block is an APB3 slave on ``pclk`` with a 12-bit address. Each
 access crosses to the core clock by a handshake, so the number of wait states
-varies with the phase between the clocks. An access made while the core is
-in reset or to an unmapped address, a write to a read-only register, and a
-refused ``CTRL`` or ``WINDOW`` write end with ``apb_pslverr`` and have no
-effect. Software
-enables the sources by setting ``CTRL.MASK`` while ``STATUS.IDLE`` is 1, after
+varies with the phase between the clocks. At the nominal clocks an access
+has three or four wait states, one more without a setup phase (outside
+resets). An access made while the core is in reset (from the fall of
+``rst_n`` until the fourth ``pclk`` rising edge after its rise) or to an
+unmapped address, a write to a read-only register, and a refused ``CTRL`` or
+``WINDOW`` write end with ``apb_pslverr`` and have no effect. Software waits
+five ``pclk`` cycles after releasing ``rst_n``, or repeats an access that ends
+with ``apb_pslverr``. Software enables the sources by setting ``CTRL.MASK`` while ``STATUS.IDLE`` is 1, after
 setting ``WINDOW`` if the first chunk is not 0.
 
 
@@ -296,7 +301,7 @@ The bank is delivered with its GDS, a LEF abstract, a Liberty timing model for
 each corner, the netlist, SPEF for each corner and its SDC. The top expects
 the following of them.
 
-- The outline is a 3:2 rectangle (about 120 x 80 um at the current estimate)
+- The outline is a 3:2 rectangle of 126.056 x 84.941 um
   with every signal pin on the north edge, and the instances may be mirrored.
   Row A is placed at R0, rows B and C mirrored about the x axis (MX).
 - The bank routes and has its supply on M1 to M6, with supply pins on M6. The

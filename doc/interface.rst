@@ -67,18 +67,20 @@ Top-level ports
      - out
      - 8
      - ``clk``
-     - one-cycle pulse, one chunk credit. 0 in core reset.
+     - one-cycle pulse, one chunk credit. 0 from the third ``clk`` edge
+       after ``rst_n`` falls.
    * - ``src_active``
      - out
      - 8
      - ``clk``
-     - source may hold credits and send. 0 in core reset and while its
-       ``CTRL.MASK`` bit is 0.
+     - source may hold credits and send. 0 from the third ``clk`` edge
+       after ``rst_n`` falls and while its ``CTRL.MASK`` bit is 0.
    * - ``egr_valid``
      - out
      - 1
      - ``clk``
-     - egress beat valid. 0 in core reset.
+     - egress beat valid. 0 from the third ``clk`` edge after ``rst_n``
+       falls.
    * - ``egr_data``
      - out
      - 64
@@ -164,12 +166,17 @@ Credits work as follows.
 - While ``src_active[s]`` is 0 the source holds no credit and must send
   nothing. ``src_credit[s]`` is never 1 while ``src_active[s]`` is 0.
 - After ``src_active[s]`` rises, the engine sends 32 credits as pulses on
-  ``src_credit[s]``, at most one per cycle. The first comes no earlier than the
-  first cycle with ``src_active[s]`` = 1.
-- The source spends one credit per chunk, at its beat 0.
-- When a chunk is freed, one credit is queued for each enabled source.
-- A dropped chunk queues one credit for its source at the chunk's end.
-- Queued credits leave at most one per cycle and per source.
+  ``src_credit[s]``, at most one per cycle. The first of the 32 comes in the
+  cycle after ``src_active[s]`` rises.
+- The source spends one credit per chunk, at its beat 0. A credit may be
+  spent by a beat 0 in the cycle of its pulse.
+- When a chunk is freed, one credit is queued for each enabled source. A freed
+  chunk's credits are queued when its last beat is read from the banks, before
+  that beat is valid at the egress.
+- A dropped chunk queues one credit for its source at the chunk's end. It
+  comes four cycles after the chunk's last beat when no other credit of the
+  source is waiting.
+- Queued credits leave one per cycle per source, in order.
 
 The engine counts beats. A chunk ends on its last flag or on its 32nd beat,
 whichever comes first, and the next beat is beat 0 of a new chunk. The window
@@ -199,7 +206,7 @@ is [base, base + 32), modulo 2^16, where base is ``WINDOW.BASE``.
      - Both flags are set, one credit is returned.
    * - Accepted at beat 0 and last flag on beat 31
      - Written to bank c mod 8, slot (c div 8) mod 4. Presence of s for c is
-       set in the edge at which the last beat's write leaves R2.
+       set at the edge that loads the chunk's last beat into R2.
 
 A dropped chunk may be sent again. A source that sends its chunks in index
 order from ``WINDOW.BASE``, one per credit, and sends each dropped chunk again
@@ -215,7 +222,7 @@ after a ``WINDOW`` write is ``WINDOW.BASE``. A beat transfers in a cycle in
 which ``egr_valid`` and ``egr_ready`` are both 1. While ``egr_valid`` is 1 and
 ``egr_ready`` is 0, ``egr_valid``, ``egr_data``, ``egr_last`` and
 ``egr_chunk`` stay stable. The one exception is a core reset, which
-clears ``egr_valid`` at once. With ``egr_ready`` held at 1 the egress carries
+clears ``egr_valid`` within three ``clk`` cycles. With ``egr_ready`` held at 1 the egress carries
 ``LANES`` / 4 beats per cycle, sustained (one per cycle at four lanes).
 ``egr_ready`` may stay 0 for any number of cycles. No beat is lost and the
 engine stops reading its banks until there is room.
@@ -230,12 +237,16 @@ The APB slave follows APB3 on ``pclk``, with a setup phase (``apb_psel`` = 1,
 ``apb_psel``, whether or not it saw the setup phase. Each access is carried to
 the core clock by a four-phase handshake, and ``apb_pready`` rises when the
 acknowledge returns. The number of wait states depends on the phase between
-the clocks and is not fixed. A register is read, or written, at one ``clk``
+the clocks and is not fixed. At the nominal clocks an access has three or four
+wait states, one more without a setup phase (outside resets). A register is read, or written, at one ``clk``
 edge, so the fields of one read are consistent with each other.
 
-``apb_pslverr`` is 1 with ``apb_pready`` when the core is in reset, for an
-unmapped address, for a write to a read-only register, and for a refused
-``CTRL`` or ``WINDOW`` write. A write that ends with an error has no effect.
+``apb_pslverr`` is 1 with ``apb_pready`` when the core is in reset (from the
+fall of ``rst_n`` until the fourth ``pclk`` rising edge after its rise, as in
+Resets), for an unmapped address, for a write to a read-only register, and
+for a refused ``CTRL`` or ``WINDOW`` write. A write that ends with an error
+has no effect, except one that reached the core just before ``rst_n`` fell,
+which the core reset undoes.
 ``apb_prdata`` is 0 for an unmapped address. With the other errors a read
 returns no meaningful data.
 
@@ -262,6 +273,8 @@ saturate at 0xFFFFFFFF.
      - [7:0] ``MASK``, one enable bit per source. A write that sets a bit from
        0 to 1 is accepted only while ``IDLE`` = 1, otherwise the whole write
        is refused. A write that sets no bit is accepted at any time.
+       ``src_active`` follows a ``CTRL`` write one ``clk`` cycle after the
+       register takes it, before the write's ``apb_pready`` rises.
    * - 0x004
      - ``WINDOW``
      - RW
@@ -275,7 +288,10 @@ saturate at 0xFFFFFFFF.
      - 0x1
      - [0] ``IDLE``, read only. [15:8] ``FRAME_ERR``, [23:16]
        ``WINDOW_ERR``, [31:24] ``DUP_ERR``, one bit per source, sticky,
-       cleared by writing 1. Writes are always accepted.
+       cleared by writing 1. Writes are always accepted. An error bit is
+       set two ``clk`` cycles after the beat that causes it (beat 0 for
+       ``WINDOW_ERR`` and ``DUP_ERR``, the chunk's last beat for
+       ``FRAME_ERR``).
    * - 0x00C
      - ``CLEAR``
      - WO
@@ -286,18 +302,20 @@ saturate at 0xFFFFFFFF.
      - ``SKEW``
      - RO
      - 0x0
-     - [15:0] ``CURRENT``, [31:16] ``MAX`` since reset or ``CLEAR``. With
-       held[s] the number of chunks present for s, ``CURRENT`` is the largest
-       minus the smallest held[s] over the enabled sources, 0 while ``MASK``
-       = 0. It may lag the presence bits by a few cycles.
+     - [15:0] ``CURRENT``, [31:16] ``MAX``, the largest ``CURRENT`` since
+       reset or ``CLEAR``, the one read included. With held[s] the number of
+       chunks present for s, ``CURRENT`` is the largest minus the smallest
+       held[s] over the enabled sources, 0 while ``MASK`` = 0. ``CURRENT``
+       follows the presence bits and ``MASK`` four ``clk`` cycles late.
    * - 0x014
      - ``STALL``
      - RO
      - 0x0
      - cycles in which at least one enabled source held no credit, counted as
-       credits sent minus chunks begun. A chunk that a source begins while it
-       holds no credit is not counted against it, so the count never falls
-       below zero.
+       credits sent minus chunks begun. A chunk counts as begun two cycles
+       after its beat 0, and is not charged to a source that then holds no
+       credit, counting a pulse in that cycle. The count never falls below
+       zero.
    * - 0x018
      - ``EGRESS_STALL``
      - RO
@@ -309,12 +327,15 @@ Every other address is unmapped.
 ``IDLE`` is 1 when no presence bit is set, no source is inside a chunk, no
 write is in R1, R2 or the bank write registers, no chunk has been started and
 not yet freed, no bank is busy, the egress FIFO is empty and ``egr_valid`` is
-0.
+0. ``IDLE`` follows these conditions two ``clk`` cycles late, so it reads 1
+two cycles after ``egr_valid`` falls at the end of the last chunk.
 
 Clearing ``MASK[s]`` takes effect in one cycle. ``src_active[s]`` falls, the
 presence bits of s are cleared, the framing of s returns to beat 0, a presence
 update of s in that cycle is cancelled and the credits queued for s are
-discarded. Source s adds zero to the chunks started afterwards, and chunks
+discarded. A clear also drops the beats of s in the last two cycles in which
+``src_active[s]`` is 1. A chunk that ends there is abandoned without a flag or
+credit. Source s adds zero to the chunks started afterwards, and chunks
 already started keep the mask they were started with. A chunk that waited only
 for s starts once the other enabled sources hold it. Setting ``MASK[s]`` raises
 ``src_active[s]`` and starts its 32 credits.
@@ -330,14 +351,21 @@ Resets
    * - Reset
      - Seen at the ports
    * - ``rst_n`` alone
-     - ``src_active``, ``src_credit`` and ``egr_valid`` fall within the core
-       reset pipeline. A chunk partly sent on the egress is cut off without
+     - The core runs on until its reset pipeline acts. ``src_active``,
+       ``src_credit`` and ``egr_valid`` are 0 from the third ``clk`` rising
+       edge after ``rst_n`` falls (the fourth, depending on the phase), and a
+       write that reached the core before the fall may show on
+       ``src_active`` and ``src_credit`` until then and is undone by the
+       reset. A chunk partly sent on the egress is cut off without
        ``egr_last``. Beats sent during the reset are ignored. An APB access
-       pending at the reset, or made while the core is in reset, ends with
-       ``apb_pslverr`` and has no effect, and is not repeated afterwards. An
-       access not answered by the second ``pclk`` rising edge after ``rst_n``
-       falls ends with ``apb_pslverr``. All registers return to their reset
-       values.
+       whose ``apb_pready`` has not risen by the second ``pclk`` rising edge
+       after ``rst_n`` falls, or that starts before the fifth ``pclk`` rising
+       edge after ``rst_n`` rises, ends with ``apb_pslverr`` and leaves no
+       effect, and is not repeated afterwards. Its ``apb_pready`` comes at
+       the third edge after the fall or at its own first edge, whichever is
+       later. One that starts at the fifth edge after the rise may end either
+       way, depending on the phase of the release against ``pclk``. All
+       registers return to their reset values.
    * - ``presetn`` alone
      - The APB side returns to idle. An access in progress is abandoned, and a
        write in progress is performed entirely or not at all. Sources,
@@ -381,7 +409,9 @@ Where requests meet
        beat.
    * - ``MASK`` bit cleared while its source is inside a chunk
      - The chunk is abandoned without a flag or credit. Later beats of that
-       source are ignored while the bit is 0.
+       source are ignored while the bit is 0. A clear also drops the beats of
+       s in the last two cycles in which ``src_active[s]`` is 1. A chunk that
+       ends there is abandoned without a flag or credit.
    * - ``MASK`` bit cleared in the cycle in which its presence bit would be
        set
      - The clear wins.
@@ -409,18 +439,21 @@ Where requests meet
        or repeated when ``egr_ready`` returns.
    * - Source beat in the first cycle after ``rst_n`` rises
      - Ignored, since ``src_active`` is 0 until ``MASK`` is set.
-   * - APB access in the first ``pclk`` cycle after ``rst_n`` rises
-     - The order is free, depending on the phase of the release against
-       ``pclk``. The access ends with ``apb_pslverr`` and no effect, or is
-       performed normally, but never before the core registers have left
-       reset.
+   * - APB access that starts at one of the first five ``pclk`` rising
+       edges after ``rst_n`` rises
+     - One that starts at the first four edges ends with ``apb_pslverr`` and
+       no effect. One that starts at the fifth ends either way, depending on
+       the phase of the release against ``pclk``. Later ones are performed,
+       never before the core registers have left reset.
    * - APB access in the first ``pclk`` cycle after ``presetn`` rises
      - Held with ``apb_pready`` = 0 until the APB side has left reset, then
        completed normally.
    * - APB access in the first cycle after both resets
      - As after ``presetn``, then as after ``rst_n``.
    * - Core reset in any cycle of an APB access
-     - ``apb_pslverr``. The access is not repeated after the reset.
+     - ``apb_pslverr``, unless ``apb_pready`` rises by the second ``pclk``
+       rising edge after ``rst_n`` falls (Resets). The access is not
+       repeated after the reset.
    * - APB reset in any cycle of an access
      - The access is abandoned. A write is performed entirely or not at all.
 

@@ -116,7 +116,15 @@ step, and that go is step 0 of the new chunk. ``ctl_start``, ``ctl_slot``,
 banks, so two banks never read in the same cycle and consecutive chunks leave
 without a bubble. Inside the bank the control pins are registered at edge 1,
 the step's read address at edge 2, and the SRAMs are read at edge 3. The lane
-stages and the output register follow.
+stages and the output register follow. Counting the edge that samples
+``ctl_start`` at the pins as edge 1, the chunk's first ``out_valid`` rises at
+edge 11 (``BANK_LATENCY``) at four lanes and at edge 12 (``BANK_FIRST_BEAT``)
+at two lanes.
+
+With ``egr_ready`` at 1 and no other chunk being read, a chunk's first beat is
+valid at the egress 20 ``clk`` cycles (21 at two lanes) after the cycle of the
+last beat that completes it. Behind a chunk being read it follows without a
+gap.
 
 A chunk takes ``STEPS`` = 128 / ``LANES`` go cycles (32 at four lanes). At two
 lanes each beat is read once and held for two steps, and the bank sends a
@@ -307,8 +315,9 @@ that credit the source would lose one slot per error and finally deadlock
 (R-18).
 
 The window gives a fast source a lead of 32 chunks. When the slow sources have
-sent nothing, the fast one can fill all 32 positions. At full rate the
-sustained skew is about 30 chunks, because two positions stay held. Take the
+sent nothing, the fast one can fill all 32 positions. At four lanes, where a
+source's full rate equals the engine's, the sustained skew is about 30 chunks,
+because two positions stay held. At two lanes a late source catches up. Take the
 slowest source writing chunk n+1 while chunk n is read. Chunk n is base
 and keeps its slots until its last read, and chunk n+1 keeps its position until
 the slowest source's last beat. The fastest source can then hold up to chunk
@@ -320,8 +329,8 @@ Chunk c+32 reuses the slot of chunk c. It enters the window only when c has
 been freed, which is no earlier than the last read of c, so its writes always
 follow that read.
 
-A presence bit for source s and chunk c is set when the write of the chunk's
-last beat leaves R2, in the same edge. It is cleared when the chunk is freed,
+A presence bit for source s and chunk c is set at the edge that loads the
+chunk's last beat into R2. It is cleared when the chunk is freed,
 together with the presence bits of all other sources at that position.
 
 
@@ -378,8 +387,8 @@ specification gives each outcome as seen at the ports.
      - Outcome
    * - A start for chunk c while the last beats of c are still between R2 and
        the SRAM
-     - The start is allowed. After the presence edge a beat needs two more
-       edges to reach its SRAM, while the start needs at least five to read
+     - The start is allowed. After the presence edge a beat needs three more
+       edges to reach its SRAM (R3, R4 and the write), while the start needs at least five to read
        beat 0, and beat 31 is read 31 steps after beat 0.
    * - Chunk c+32 written into the slot of chunk c
      - Its beat 0 passes the window check only after c is freed, and the free
@@ -431,16 +440,27 @@ bypasses. The core reset then passes through the top's reset pipeline and
 reaches all banks through the same number of registers, as a synchronous
 ``rst_n`` that the bank registers at its pin. All other registers have a
 synchronous reset or none, because the ASAP7 scan flops have no asynchronous
-reset, and datapath registers have none. Both clocks must run during and after
-a reset, since the releases are synchronous.
+reset, and datapath registers have none. ``clk`` must run during and after a
+reset, since the releases are synchronous. ``pclk`` may stop while no APB
+access is pending.
 
 A core reset alone returns the whole core to its reset state. ``MASK`` is 0,
 ``base`` and ``next`` are 0, presence, counters and error flags are clear, the
 FIFO is empty, ``egr_valid`` and ``src_active`` are 0 and the banks are idle.
 The bank's datapath clock gate is open in every reset cycle, so the reset also
-reaches the gated registers (R-05). The APB side sees the core reset through a
-flop that ``rst_n`` sets asynchronously and that is synchronized to ``pclk``.
-A pending access then ends with ``apb_pslverr``, and an access made while the
+reaches the gated registers (R-05). The core runs on until the reset
+pipeline acts, so ``src_active``, ``src_credit`` and ``egr_valid`` fall at the
+third ``clk`` rising edge after ``rst_n`` falls, and a ``CTRL`` write that
+reached the core just before the fall can show on ``src_active`` until then.
+The reset undoes it.
+
+The APB side sees the core reset through a flag that ``rst_n`` sets
+asynchronously and that a two-flop synchronizer releases on ``pclk``. The APB
+slave takes the flag, together with the core's own reset state, through a
+second two-flop synchronizer, so it treats the core as in reset from the fall
+of ``rst_n`` until the fourth ``pclk`` rising edge after its rise. An access
+not answered by the second ``pclk`` rising edge after the fall gets
+``apb_pready`` with ``apb_pslverr`` at the third, and an access made while the
 core is in reset completes with ``apb_pslverr`` and has no effect. A request
 that the core performed before the reset is not repeated after it, because the
 core accepts a new request only after it has seen the previous one withdrawn
@@ -1249,7 +1269,7 @@ The models found these cases, each now settled here and in the RTL:
 
 - A duplicate sent right behind its original passes a check that looks only at
   presence bits set one edge late. The presence bit is therefore set in the
-  same edge as the last beat enters R2, so the next beat 0 sees it.
+  edge that loads the chunk's last beat into R2, so the next beat 0 sees it.
 - A mask clear that lands as a chunk's last beat moves into R2 must not leave
   a presence bit set for the disabled source, or ``IDLE`` never returns. The
   presence row of a source is held at zero in every cycle in which its mask
@@ -1290,5 +1310,6 @@ directed runs for the numerics, egress stalls, resets of each domain, the
 window and its wrap, the errors, the enable mask, the registers and the reset
 after scan. The bank is tested where it stands, in all eight placements. A
 four-state simulation in Icarus checks that no control output is unknown after
-reset. A scan shift simulation through every chain is planned for the stitched
-netlists and has not been written yet.
+reset. A scan shift simulation shifts a pattern through every chain of the
+stitched netlists, the bank's four and the top's nine, and compares what
+leaves each chain with what entered it.
