@@ -1986,6 +1986,93 @@ module cre_top_tb;
     end
   endtask
 
+  // One ramp of SKEW: source 0 fills its window at full rate while source 1 sends nothing, so CURRENT steps up
+  // by one every 32 cycles and never falls, and MAX follows it. SKEW is read back to back until CURRENT is 32.
+  task automatic skew_ramp(real period, bit clear_each, inout int reads);
+    logic [31:0] data;
+    logic [15:0] skew_current;
+    logic [15:0] skew_max;
+    logic [15:0] last_current = 0;
+    logic [15:0] last_max = 0;
+    longint sent_before;
+    longint sent;
+    string reads_after = "no CLEAR since the ramp began";
+
+    if (clear_each) reads_after = "CLEAR before each read";
+    wait_idle();
+    write_mask(8'h03);
+    wait_credits();
+    pclk_period = period;
+    apb_write(ADDR_CLEAR, 1);
+    apb_expect(ADDR_SKEW, 0);
+    sent_before = sends_done[0];
+    start_stream(0, egress_position, WINDOW);
+
+    // reads against the steps of CURRENT
+    skew_current = 0;
+    for (int i = 0; i < 4 * WINDOW && skew_current != WINDOW; i++) begin
+      if (clear_each) apb_write(ADDR_CLEAR, 1);
+      apb_read(ADDR_SKEW, data);
+      sent = sends_done[0] - sent_before;
+      skew_current = data[15:0];
+      skew_max = data[31:16];
+      reads++;
+      if (skew_max < skew_current)
+        fail($sformatf("SKEW %h: MAX %0d below CURRENT %0d in one read (pclk %0.3f ns, %s)", data, skew_max,
+                       skew_current, period, reads_after));
+      if (skew_max > skew_current)
+        fail($sformatf("SKEW %h: MAX %0d above CURRENT %0d, which has only risen since CLEAR", data, skew_max,
+                       skew_current));
+      if (skew_current > WINDOW)
+        fail($sformatf("SKEW.CURRENT %0d above the window of %0d chunks", skew_current, WINDOW));
+      if (skew_current > sent)
+        fail($sformatf("SKEW.CURRENT %0d with only %0d chunks of source 0 sent", skew_current, sent));
+      if (skew_current < last_current)
+        fail($sformatf("SKEW.CURRENT fell from %0d to %0d while source 0 only added chunks", last_current,
+                       skew_current));
+      if (!clear_each && skew_max < last_max)
+        fail($sformatf("SKEW.MAX fell from %0d to %0d without a CLEAR", last_max, skew_max));
+      last_current = skew_current;
+      last_max = skew_max;
+    end
+    if (skew_current != WINDOW)
+      fail($sformatf("SKEW.CURRENT reached only %0d with source 0 filling its window", skew_current));
+
+    // Clear both bits in one write; with bit 1 cleared alone, the chunks of source 0 would start
+    wait_sources();
+    write_mask(8'h00);
+    apb_expect(ADDR_SKEW, WINDOW << 16);
+    pclk_period = 10.0;
+  endtask
+
+  // SKEW fields from one core edge. Each pclk period from 10.003 to 10.037 ns moves the core edge of the reads
+  // against the steps of CURRENT by another amount per read.
+  task automatic test_skew();
+    int reads;
+    int ramps;
+    real period;
+
+    for (int pass = 0; pass < 2; pass++) begin
+      reads = 0;
+      ramps = 0;
+      for (int step = 0; step < 18; step++) begin
+        period = 10.003 + step * 0.002;
+        skew_ramp(period, pass == 0, reads);
+        ramps++;
+      end
+      if (pass == 0) $display("SKEW read %0d times over %0d ramps, each read after a CLEAR", reads, ramps);
+      else $display("SKEW read %0d times over %0d ramps, one CLEAR per ramp", reads, ramps);
+    end
+
+    // clean state
+    pclk_period = 10.0;
+    wait_idle();
+    wait_credits();
+    check_errors();
+    apb_write(ADDR_CLEAR, 1);
+    apb_expect(ADDR_SKEW, 0);
+  endtask
+
   // Mixed random traffic with masks, gaps, stalls and dropped chunks
   task automatic test_random();
     logic [7:0] mask;
@@ -2082,6 +2169,7 @@ module cre_top_tb;
       "regs": test_regs();
       "random": test_random();
       "activation": test_activation();
+      "skew": test_skew();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
