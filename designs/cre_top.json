@@ -40,7 +40,7 @@
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=numerics", "+test=stalls", "+test=resets", "+test=apb_resets", "+test=window",
                  "+test=errors", "+test=mask", "+test=scan_resets", "+test=regs", "+test=random",
-                 "+test=activation", "+test=skew"]
+                 "+test=activation"]
   },
   "spec": "doc/spec.rst",
   "model": "model/cre_model.py",

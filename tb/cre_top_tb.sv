@@ -2166,7 +2166,10 @@ module cre_top_tb;
       "errors": test_errors();
       "mask": test_mask();
       "scan_resets": test_scan_resets();
-      "regs": test_regs();
+      "regs": begin
+        test_regs();
+        test_skew();
+      end
       "random": test_random();
       "activation": test_activation();
       "skew": test_skew();
