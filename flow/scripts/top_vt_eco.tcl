@@ -26,6 +26,8 @@
 #                taken back; on paths that still miss it, cells are swapped
 #                to a slower flavour, and the capturing register to any
 #                flavour, where their endpoint gains
+#   (then top_hold_eco.tcl buffers the endpoints still under the hold
+#   floor, routes them and writes the extraction again)
 #   setup_check  SS in func: hold swaps on paths under the setup margin are
 #                taken back
 #   hold_shift   FF in shift: setup swaps on paths under the hold floor are
@@ -74,6 +76,12 @@ proc note {text} {
 note [format "top_vt_eco: %s, %s in %s: setup %.1f ps, hold %.1f ps" $step $corner $mode \
   [sta::worst_slack -max] [sta::worst_slack -min]]
 
+# A pin of a cell, not a top-level port, since a path that starts or ends
+# at a port has no one instance there
+proc leaf_pin {pin} {
+  return [expr {$pin ne "" && ![$pin is_top_level_port]}]
+}
+
 # Faster or slower flavour of a cell, if the library has it
 proc faster {cell} { flavour $cell {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} }
 proc slower {cell} { flavour $cell {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} }
@@ -99,7 +107,7 @@ if {$step eq "setup"} {
       set drivers {}
       foreach point [get_property $end points] {
         set pin [get_pins -quiet [get_property $point pin]]
-        if {$pin ne "" && [get_property $pin direction] eq "output"} {
+        if {[leaf_pin $pin] && [get_property $pin direction] eq "output"} {
           lappend drivers [get_full_name [get_cells -of_objects $pin]]
         }
       }
@@ -158,7 +166,7 @@ proc cells_on_paths {side slack} {
   foreach end [find_timing_paths -path_delay $side -group_path_count 500 -endpoint_path_count 1 -slack_max $slack] {
     foreach point [get_property $end points] {
       set pin [get_pins -quiet [get_property $point pin]]
-      if {$pin ne ""} { lappend names [get_full_name [get_cells -of_objects $pin]] }
+      if {[leaf_pin $pin]} { lappend names [get_full_name [get_cells -of_objects $pin]] }
     }
   }
   return [lsort -unique $names]
@@ -199,13 +207,12 @@ if {$step eq "hold_func"} {
       set drivers {}
       foreach point [get_property $end points] {
         set pin [get_pins -quiet [get_property $point pin]]
-        if {$pin ne "" && [get_property $pin direction] eq "output"} {
+        if {[leaf_pin $pin] && [get_property $pin direction] eq "output"} {
           lappend drivers [get_full_name [get_cells -of_objects $pin]]
         }
       }
       set endpoint_pin [get_property $end endpoint]
-      set capture [get_cells -quiet -of_objects [get_pins -quiet [get_full_name $endpoint_pin]]]
-      if {$capture ne ""} { lappend drivers [get_full_name $capture] }
+      if {[leaf_pin $endpoint_pin]} { lappend drivers [get_full_name [get_cells -of_objects $endpoint_pin]] }
       lappend missing [list [get_full_name $endpoint_pin] $drivers]
     }
     set gained 0
