@@ -221,24 +221,19 @@ $(TOP_BUILD)/droute.done: $(TOP_BUILD)/droute.sum
 	touch $@
 
 # Top route repair of any net that detailed routing left with violations,
-# then the Vt swap of the last setup misses, a session a step, with hold
-# buffers on the routed layout for any endpoint that the swaps leave under
-# the hold floor (top_hold_eco.tcl). Its margins, the release's targets on
-# the routed layout: setup at SS to 15 ps, and no swap that takes hold at FF
-# under 4 ps or under what it was.
+# then the Vt swap of the last setup misses, a session a step. Its margins,
+# the release's targets on the routed layout: setup at SS to 15 ps, and no
+# swap that takes hold at FF under 4 ps or under what it was.
 TOP_VT_ECO := VT_ECO_SETUP_MARGIN=15 VT_ECO_HOLD_FLOOR=4
 $(TOP_BUILD)/eco.sum: $(TOP_BUILD)/droute.done FORCE
 	@python3 flow/stamp.py $@ $(TOP_BUILD)/droute.sum flow/scripts/top_route_eco.tcl flow/scripts/top_vt_eco.tcl \
-		flow/scripts/top_hold_eco.tcl constraints/cre_top.sdc --var 'TOP_VT_ECO=$(TOP_VT_ECO)'
+		constraints/cre_top.sdc --var 'TOP_VT_ECO=$(TOP_VT_ECO)'
 
 $(TOP_BUILD)/eco.done: $(TOP_BUILD)/eco.sum
 	$(call orfs,cre_top,run RUN_SCRIPT=$(abspath flow/scripts/top_route_eco.tcl) RUN_LOG_NAME_STEM=5_4_route_eco)
-	$(foreach step,extract setup hold_func,$(call orfs,cre_top,run RUN_SCRIPT=$(abspath flow/scripts/top_vt_eco.tcl) \
+	$(foreach step,extract setup hold_func setup_check hold_shift,$(call orfs,cre_top,run RUN_SCRIPT=$(abspath flow/scripts/top_vt_eco.tcl) \
 		RUN_LOG_NAME_STEM=5_5_vt_eco_$(step) ECO_STEP=$(step) $(TOP_VT_ECO)) &&) true
-	$(call orfs,cre_top,run RUN_SCRIPT=$(abspath flow/scripts/top_hold_eco.tcl) RUN_LOG_NAME_STEM=5_5_hold_eco $(TOP_VT_ECO))
-	$(foreach step,setup_check hold_shift,$(call orfs,cre_top,run RUN_SCRIPT=$(abspath flow/scripts/top_vt_eco.tcl) \
-		RUN_LOG_NAME_STEM=5_5_vt_eco_$(step) ECO_STEP=$(step) $(TOP_VT_ECO)) &&) true
-	grep -h "top_vt_eco:\|top_hold_eco:" $(TOP_BUILD)/reports/asap7/cre_top/base/5_5_*.rpt
+	grep -h "top_vt_eco:" $(TOP_BUILD)/reports/asap7/cre_top/base/5_5_vt_eco_*.rpt
 	touch $@
 
 # Top final database, extraction, report and GDS with the banks' GDS merged

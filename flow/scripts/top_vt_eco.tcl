@@ -26,10 +26,13 @@
 #                taken back; on paths that still miss it, cells are swapped
 #                to a slower flavour, and the capturing register to any
 #                flavour, where their endpoint gains
-#   (then top_hold_eco.tcl buffers the endpoints still under the hold
-#   floor, routes them and writes the extraction again)
+#                Where a path's cells are all at the slowest flavour and
+#                it still misses, the capturing register's clock buffers,
+#                the leaf and then the one above it, go to a faster
+#                flavour, which clocks the registers below them earlier
 #   setup_check  SS in func: hold swaps on paths under the setup margin are
-#                taken back
+#                taken back, and a clock buffer's swap where a register
+#                below it has a setup path under the margin
 #   hold_shift   FF in shift: setup swaps on paths under the hold floor are
 #                taken back
 # It changes nothing where the routed layout meets both checks.
@@ -252,6 +255,111 @@ if {$step eq "hold_func"} {
       }
     }
     if {$gained == 0} break
+  }
+}
+
+# The buffer that drives a pin's net
+proc driver_of {pin} {
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} { return {} }
+  foreach candidate [get_pins -quiet -of_objects $net -filter "direction==output"] {
+    if {[leaf_pin $candidate]} { return [get_cells -of_objects $candidate] }
+  }
+  return {}
+}
+# The clock pin of a register or bank, by its library name
+proc clock_pin_of {instance} {
+  foreach pin [get_pins -of_objects $instance] {
+    set name [get_full_name $pin]
+    if {[string range $name [expr {[string last / $name] + 1}] end] in {CLK clk}} { return $pin }
+  }
+  return {}
+}
+# Registers and banks below a clock buffer
+proc registers_below {instance} {
+  set found {}
+  set net [get_nets -of_objects [get_pins -of_objects $instance -filter "direction==output"]]
+  foreach load [get_pins -quiet -of_objects $net -filter "direction==input"] {
+    if {![leaf_pin $load]} continue
+    set cell [get_cells -of_objects $load]
+    if {[string match BUF* [get_property $cell ref_name]]} {
+      lappend found {*}[registers_below $cell]
+    } else {
+      lappend found $cell
+    }
+  }
+  return $found
+}
+# The worst setup slack into the registers below a clock buffer
+proc setup_below {instance} {
+  set worst 1e9
+  foreach register [registers_below $instance] {
+    foreach pin [get_pins -of_objects $register -filter "direction==input"] {
+      set slack [get_property $pin slack_max]
+      if {[string is double -strict $slack] && $slack < $worst} { set worst $slack }
+    }
+  }
+  return $worst
+}
+
+# Hold misses left at FF in func with the data path at its slowest: the
+# capturing register's clock buffers, leaf first, to a faster flavour, where
+# the endpoint gains and no other endpoint falls under the floor
+if {$step eq "hold_func"} {
+  foreach end [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max $hold_floor] {
+    set endpoint [get_property $end endpoint]
+    if {![leaf_pin $endpoint]} continue
+    set endpoint_name [get_full_name $endpoint]
+    set endpoint [get_pins $endpoint_name]
+    set pin [clock_pin_of [get_cells -of_objects $endpoint]]
+    if {$pin eq ""} continue
+    for {set level 1} {$level <= 2} {incr level} {
+      set slack [get_property $endpoint slack_min]
+      if {$slack >= $hold_floor} break
+      set instance [driver_of $pin]
+      if {$instance eq ""} break
+      set name [get_full_name $instance]
+      set cell [get_property $instance ref_name]
+      if {![string match BUF* $cell] || [dict exists $swaps $name]} break
+      set worst [sta::worst_slack -min]
+      set best $slack
+      set target {}
+      foreach candidate [list [faster $cell] [faster [faster $cell]]] {
+        if {$candidate eq ""} continue
+        replace_cell $instance $candidate
+        set after [get_property $endpoint slack_min]
+        set others [sta::worst_slack -min]
+        if {$after > $best && $others >= min($hold_floor, $worst)} {
+          set best $after
+          set target $candidate
+        }
+      }
+      replace_cell $instance [expr {$target eq "" ? $cell : $target}]
+      if {$target eq ""} break
+      dict set swaps $name [list $cell $target clock]
+      incr slowed
+      note [format "top_vt_eco: clock buffer %s %s to %s, %s %.1f to %.1f ps" $name $cell $target $endpoint_name $slack $best]
+      set pin [get_pins -of_objects $instance -filter "direction==input"]
+    }
+  }
+}
+
+# Clock buffers' swaps go back where a register below them has a setup path
+# under the margin
+if {$step eq "setup_check"} {
+  dict for {name cells} $swaps {
+    lassign $cells cell target purpose
+    if {$purpose ne "clock"} continue
+    set instance [get_cells $name]
+    set below [setup_below $instance]
+    if {$below >= $::env(VT_ECO_SETUP_MARGIN)} {
+      note [format "top_vt_eco: clock buffer %s stays, setup below it %.1f ps" $name $below]
+      continue
+    }
+    replace_cell $instance $cell
+    dict unset swaps $name
+    incr restored
+    note [format "top_vt_eco: clock buffer %s back to %s, setup below it %.1f ps" $name $cell $below]
   }
 }
 
