@@ -54,6 +54,7 @@ lassign [design_notes $clocks] estimated notes
 # A flop's D pin is the next stage. Scan pins, clock gate enables and the
 # SRAM read side end a trace without a stage.
 array set reference {}
+array set dead_ends {}
 proc endpoint_class {pin} {
   set name [get_full_name $pin]
   set slash [string last / $name]
@@ -74,7 +75,17 @@ proc endpoint_class {pin} {
     if {$base in {SI SE}} { return [list skip $base] }
   }
   if {[regexp {^ICG} $cell] && $base in {ENA SE}} { return [list skip $base] }
+  # An output that drives nothing ends a trace with no stage; each such cell
+  # is listed in the report.
+  if {[get_property $pin direction] eq "output" && ![has_load $pin]} { return [list dead "$instance ($cell)"] }
   return [list other "$cell/$base"]
+}
+
+proc has_load {pin} {
+  set net [get_nets -quiet -of_objects $pin]
+  if {![llength $net]} { return 0 }
+  if {[llength [get_ports -quiet -of_objects $net]]} { return 1 }
+  return [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
 }
 
 # Forward trace, one register stage a step
@@ -102,6 +113,7 @@ proc trace_stages {start} {
           if {![dict exists $reached $name]} { dict set reached $name [list $stage $pin] }
         }
         other { lappend others $detail }
+        dead { set ::dead_ends($detail) 1 }
       }
     }
     set frontier {}
@@ -343,6 +355,11 @@ if {[llength $worst_pair]} {
 }
 
 say
+say
+set dead [lsort [array names dead_ends]]
+say "Cells that drive nothing, where a trace ended without a stage: [llength $dead]"
+foreach cell $dead { say "  $cell" }
+
 foreach problem $problems { say "latency_report: $problem" }
 if {[llength $problems]} {
   say "latency_report: FAIL[expr {$estimated ? { (slack from placement estimates)} : {}}]"
