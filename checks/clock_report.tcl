@@ -67,8 +67,10 @@ if {[info exists ::env(FLAT_SESSION)]} {
   }
 
   # Port registers
-  # A register whose D is reached from a top input, or whose output reaches
-  # a top output, through logic alone.
+  # A register of the top whose D is reached from a top input, or whose
+  # output reaches a top output, through logic alone. A bank's register that
+  # drives a top output over top wire (a scan chain's exit flop through the
+  # bank's scan_out) belongs to its bank's group, not to this one.
   set port_registers {}
   set data_pins [all_registers -data_pins]
   foreach pin [get_fanout -from [all_inputs -no_clocks] -endpoints_only -flat -trace_arcs enabled] {
@@ -81,7 +83,7 @@ if {[info exists ::env(FLAT_SESSION)]} {
     lappend port_registers [string range $name 0 [expr {[string last / $name] - 1}]]
   }
   foreach instance [lsort -unique $port_registers] {
-    if {![info exists register_clock($instance)]} continue
+    if {![info exists register_clock($instance)] || [regexp {^u_bank\d+/} $instance]} continue
     lassign $register_clock($instance) clock time
     lappend groups(port,$clock) $time
   }
