@@ -4,7 +4,7 @@ T9: tap trim on the global route, bank and row C leads, budget spare
 
 T9 builds the top again from synthesis on R6's bank with four changes to
 the planned clock and the budgets, each aimed at one of T8's misses. Its
-flow commit, b212c8e, is the one that the release run 1.1 built, and the
+flow commit, b212c8e, is the one that the first release run 1.1 built, and the
 release run's top came out identical to T9 (same global-route lines, same
 figures), so the figures below are the release's.
 
@@ -238,7 +238,7 @@ simulation, the summed drop and the drop at the top's own cells) gave the
 figures above and pass; none of them judges the release's clock targets.
 The peak case of the IR drop was stopped on T9 to leave the memory to the
 release run, and ran there on the identical top
-(``runs/records/rel1.1-release-run.rst``). The result files of the flat
+(``runs/records/rel1.1-first-release-run.rst``). The result files of the flat
 group are byte for byte those of the release run.
 
 Open after T9

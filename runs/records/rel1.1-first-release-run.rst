@@ -1,6 +1,11 @@
-==========================================================
-Release run 1.1: ``make signoff`` from a clean checkout
-==========================================================
+================================================================
+First release run 1.1: ``make signoff`` from a clean checkout
+================================================================
+
+This run built commit b212c8e, the flow of run T9. Two flow changes and the
+``SKEW`` read's repair followed it, so release 1.1 was built again from the
+commit that carries them (``runs/records/rel1.1-release-run.rst``), and this
+run's figures are no longer those of the release.
 
 The release run built both levels from the committed files alone and ran
 their sign-off at the release bars and the project's own checks, in one
@@ -104,7 +109,7 @@ tree:
   SLVT share (bank 13.8%, top 7.3%), the four-state simulation.
 
 The hand-off package has 35 files (manifest at b212c8e). Excerpts of the own
-checks' results are in ``runs/reports/rel1.1/``.
+checks' results are in ``runs/reports/rel1.1-first/``.
 
 Not checked
 ===========
