@@ -442,9 +442,9 @@ the RTL and flow the run was made from.
      - 0
      - 4,406
      - b212c8e
-   * - 1.1
+   * - 1.1, first
      - both
-     - release run: ``make signoff`` from a clean checkout, GDS, full sign-off of both levels at the release bars, ``SIGNOFF PASS``; equal to R6 and T9
+     - first release run: ``make signoff`` from a clean checkout, GDS, full sign-off of both levels at the release bars, ``SIGNOFF PASS``; equal to R6 and T9
      - bank +43.8, top +16.9
      - 0
      - bank +4.2, top +5.0
@@ -452,7 +452,89 @@ the RTL and flow the run was made from.
      - 0
      - 4,076 and 4,406
      - b212c8e
+   * - T10
+     - cre_top
+     - trial global route in the working tree: row C taps below their bank's far buffer, row C lead
+     - -19.1 (``u_bank6/scan_in[0]``, chain 6 entering from the east region)
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not measured
+     - cd8f372
+   * - T10
+     - cre_top
+     - trial global route with the top's flops joined to the bank whose ``scan_in[0]`` is nearest
+     - +1.2
+     - not read
+     - +15.0 (1,614 hold buffers, 1,538 after the tree)
+     - not read
+     - not routed
+     - not measured
+     - df07efd
+   * - T10
+     - cre_top
+     - release run of df07efd: detailed route, Vt swap, a ``--record`` sign-off run; the machine was lost before the rest was read, and no file survived
+     - -13.0 to +15.1 (Vt swap, 30 swaps); +19.7 in sign-off
+     - not read
+     - +4.2 (sign-off)
+     - not read
+     - 0
+     - 4,403
+     - df07efd
+   * - T10
+     - cre_top
+     - release run of 4d70feb: detailed route, Vt swap stopped in its hold step on a hold path from the port ``scan_in[1]``
+     - not reached
+     - not reached
+     - -2.5 at FF (-0.8 once the port was skipped, every cell on the path RVT)
+     - 0
+     - 0
+     - not measured
+     - 4d70feb
+   * - T10
+     - cre_top
+     - global route and repair: row C taps on their bank's crossing, row C lead, scan by pin, ``SKEW`` repair
+     - +0.2
+     - 0
+     - +15.0 (1,739 hold buffers, 1,541 after the tree)
+     - 0
+     - not routed
+     - not measured
+     - df9a91c
+   * - T10
+     - cre_top
+     - detailed route, extracted, before and after the Vt swap (40 setup swaps; for hold a register and two clock buffers)
+     - -66.9 to +15.1
+     - not read
+     - +5.3
+     - 0
+     - 0
+     - 4,454
+     - df9a91c
+   * - T10
+     - cre_top
+     - GDS, full sign-off at the release bars (release run 1.1), recorded by a ``--record`` run on the same layout
+     - +17.7 (``core_rst_n`` into ``u_xbar.g_bank_ctl[6].source_mask[7]``)
+     - 0
+     - +5.4 (at FF, both modes)
+     - 0
+     - 0
+     - 4,454
+     - 6514cb7
+   * - 1.1
+     - both
+     - release run: ``make signoff`` from a clean checkout, GDS, full sign-off of both levels at the release bars, ``SIGNOFF PASS``; bank equal to R6, top run T10
+     - bank +43.8, top +17.7
+     - 0
+     - bank +4.2, top +5.4
+     - 0
+     - 0
+     - 4,076 and 4,454
+     - 6514cb7
 
 Records of these runs are in ``runs/records/``. Layout pictures (the top's
-of T9, which the release run 1.1 reproduced, with its clock distribution in ``cre_top_clock.png``, the bank's of R6) are in ``runs/pictures/`` (blue cells, dark blue flops, grey SRAMs, green banks,
-pink the sequencer's notch, red signal pins).
+of the release run 1.1, run T10, with its clock distribution in
+``cre_top_clock.png``, the bank's of R6) are in ``runs/pictures/`` (blue
+cells, dark blue flops, grey SRAMs, green banks, pink the sequencer's notch,
+red signal pins).
