@@ -1,6 +1,6 @@
-=====================================================
+=======================================================
 Release run 1.1: ``make signoff`` from a clean checkout
-=====================================================
+=======================================================
 
 The release run built commit 6514cb7, the flow of run T10
 (``runs/records/t10-row-c-shared-crossing-scan-pins.rst``), from the
