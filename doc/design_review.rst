@@ -342,7 +342,7 @@ corrected in the specification.
      - serious
      - None before the release run. The per-bank offsets at SS and FF are
        read on its layout; a lead by row is the fix if row C misses.
-     - The release run 1.1 (run T9): banks 6 and 7 +29.6 and +35.8 ps after the
+     - The first release run 1.1 (run T9): banks 6 and 7 +29.6 and +35.8 ps after the
        top's mean at FF (+8.3 and +15.8 at SS), a miss that stays open;
        rows A and B -2.6 to +13.8 ps
    * - R-31
@@ -361,14 +361,14 @@ corrected in the specification.
        (band 1) between the two, so row C does not stand apart; hold is
        repaired on the global route with a 15 ps margin and judged by the
        Vt-swap stage and sign-off on the routed layout.
-     - The release run 1.1 (T9): row C 0 -3.7 and row C 1 +2.7 ps after the
+     - The first release run 1.1 (T9): row C 0 -3.7 and row C 1 +2.7 ps after the
        global route's trim, +14.9 and +45.7 ps routed at SS; the row C 1 tap
        sets the spread at FF (72.3 ps, missed) and stays open
    * - R-33
      - The west and east port taps against 35 ps.
      - none
      - None needed.
-     - The release run 1.1 (T9): west ports +3.5, east ports -10.0 ps from the
+     - The first release run 1.1 (T9): west ports +3.5, east ports -10.0 ps from the
        top's mean at SS
    * - R-34
      - Port-path registers in a row C tap (the bank reset registers of
@@ -378,7 +378,7 @@ corrected in the specification.
      - None before the release run; the source ports' registers join their
        edge's port tap by name wherever they are placed. The port registers'
        figure is read on the release run's layout.
-     - The release run 1.1 (T9): port registers within 31.8 ps of their mean at
+     - The first release run 1.1 (T9): port registers within 31.8 ps of their mean at
        SS and 32.7 ps at FF, the latest ``g_bank_reset[6]`` in row C 0
    * - R-35
      - A row C tap with the least need in its column shortens the shared
@@ -397,20 +397,20 @@ corrected in the specification.
      - minor
      - None: the hold repair on the global route buffers the few such hops,
        and sign-off judges shift-mode hold on the routed layout.
-     - The release run 1.1 (T9): 115 hold buffers on scan hops; shift-mode hold
+     - The first release run 1.1 (T9): 115 hold buffers on scan hops; shift-mode hold
        +5.0 ps at FF, flat
    * - R-37
      - The 10 ps hold spare on every bank input could add more hold buffers
        than the 3,000 allowed.
      - minor
      - Counted on the layout by ``checks/hold_buffers.py``.
-     - The release run 1.1 (T9): 1,750 hold buffers, 535 of them at bank
+     - The first release run 1.1 (T9): 1,750 hold buffers, 535 of them at bank
        edges (T8: 438)
    * - R-38
      - The spare's buffers against the 4,500 um2 cell area goal.
      - none
      - Counted by sign-off's goal.
-     - The release run 1.1 (T9): 4,406.4 um2
+     - The first release run 1.1 (T9): 4,406.4 um2
    * - R-39
      - At SS the budget view's raised output delays make hold from a bank's
        outputs look better than it is, in the flow's repairs and in the Vt
@@ -419,7 +419,7 @@ corrected in the specification.
      - None: hold is repaired and judged at FF, where the budget view keeps
        the true (lowered) output arcs; sign-off times SS hold on the true
        views.
-     - The release run 1.1 (T9): sign-off's hold +14.1 ps at SS and
+     - The first release run 1.1 (T9): sign-off's hold +14.1 ps at SS and
        +5.0 ps at FF
    * - R-40
      - The Vt swap on the budget views swaps more cells to SLVT and lowers
@@ -427,7 +427,7 @@ corrected in the specification.
      - minor
      - None: each swap is kept only where hold at FF keeps its 4 ps floor,
        and the SLVT share is counted on the layout.
-     - The release run 1.1 (T9): 37 swaps, SLVT 7.3%, hold +5.0 ps at FF in
+     - The first release run 1.1 (T9): 37 swaps, SLVT 7.3%, hold +5.0 ps at FF in
        both modes after the swap
    * - R-41
      - The clock slew limit is stated at TT, while the requirements ask for
@@ -436,8 +436,131 @@ corrected in the specification.
      - None: that requirement applies where the SDC limits the clock paths'
        slew, and the project's SDC does not; the 60 ps limit is sign-off's
        own clock check, read at TT.
-     - The release run 1.1 (T9): sign-off's clocks check passes, worst clock
+     - The first release run 1.1 (T9): sign-off's clocks check passes, worst clock
        pin slew 42.1 ps at TT
+
+Review of the second amendment
+==============================
+
+After the first release run 1.1 the plan was amended again in three places:
+the row C register taps hang below the far buffer of their row C bank and
+share its crossing of row B, row C's banks aim a further 21 ps early after
+the tree and 12 ps on the global route with the banks trimmed before the
+taps, and the top's flops join the scan chain of the bank whose
+``scan_in[0]`` pin is nearest. The amendment was reviewed as the plan was,
+by reading and recomputing from the requirements, the amended Clocks and
+Scan sections and the records of runs T8, T9 and the first release run 1.1,
+with nothing run. Rows R-42 to R-48 are the findings. Row R-49 reviews in
+the same way the change that the release run's routed layout then needed:
+the Vt swap after routing may also swap a register's clock buffers for
+hold. The last column gives the release run 1.1's figures
+(``runs/records/rel1.1-release-run.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 33 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R-42
+     - A lead made with padding moves a bank by x at SS and about 0.59x at
+       FF, so the row C lead widens the gap between the corners. From T9's
+       routed row C banks (bank 6 +8.3 and +29.6 ps, bank 7 +15.8 and
+       +35.8 ps against the top's mean at SS and FF), a further 21 ps puts
+       bank 7 at -5.2 and +23.4 ps, still over 20 ps at FF, and the window
+       left at SS is narrower than the 18 ps step of a bank's padding.
+     - serious
+     - None before the release run. The row C lead is kept, since it is the
+       change that moves row C's taps inside the spread at FF; the banks'
+       offsets are read on the release run's layout, and a third miss of
+       the banks' target stays open with its best figure.
+     - Release run 1.1: banks 6 and 7 at -41.9 and -21.5 ps from the
+       top's mean at SS and -8.8 and +2.9 ps at FF; met at FF, missed at SS
+   * - R-43
+     - The row C lead clocks banks 6 and 7 earlier against the write
+       registers R2, whose input paths at SS are charged that skew in full.
+       T9's worst bank input, bank 6's ``wr_addr[36]`` at 581.2 ps, would
+       reach about 597 to 602 ps, past the 590 ps that the 10 ps spare
+       leaves and possibly past the 600 ps budget.
+     - serious
+     - None before the release run: the bank inputs are timed against the
+       budget views on the global route and the routed layout, and
+       ``port-budgets`` reads every placement on the release run's layout.
+     - Release run 1.1: input maximum 583.7 ps at SS (bank 6
+       ``wr_data[8]``), 16.3 ps to spare
+   * - R-44
+     - Bank 7's ``scan_in[1]`` is driven by bank 7's own ``scan_out[0]``, so
+       launch and capture both hang on bank 7's clk pin and no lead of bank
+       7 changes its 34.8 ps input minimum at FF. The first release run's
+       record put that miss down to bank 7's late clock.
+     - moderate
+     - None in this release. The loop-back hops between a bank's chains are
+       a top wire from one of the bank's pins to another, which the top's
+       hold repair sees only through the budget view's spare.
+     - Release run 1.1: bank 7's least input is now ``ctl_mask[4]``,
+       26.6 ps at FF, launched on the row C 1 tap about 29 ps before bank
+       7's registers' mean; the other banks' ``scan_in`` pins 35.0 to
+       36.3 ps
+   * - R-45
+     - A row C tap needs about 156 ps of trims below its bank's far buffer
+       at the tree (the bank aims 41 ps early, about 130 ps lies in the
+       tap's subtree), nine BUFx4f. Can its bank's padding use them up?
+     - none
+     - None needed: a bank's padding of one or two steps, at the tree or on
+       the global route, is taken off the tap's count, and the tap keeps its
+       place.
+     - Release run 1.1: row C taps +1.1 and -10.8 ps from the mean at SS
+       after the tree, -8.3 and -7.4 ps on the global route after one trim
+       taken out
+   * - R-46
+     - A bank with one padding buffer reads three steps late on the global
+       route. It gives back one, the hubs and every other bank get two, row
+       C's heads included.
+     - none
+     - None needed: each row C tap sees its bank and the mean move by the
+       same two steps, so its trims stay.
+     - The order as the flow applies it (``top_post_grt.tcl``)
+   * - R-47
+     - With the shared crossing a row C tap rises about 8 ps more from SS to
+       FF than a hub tap. Trimmed to 8 ps before the mean, the row C taps
+       should land within about 12 ps of the mean at both corners, inside
+       the spread, and the row C bank reset register on ``rst_n``'s path
+       about 23 ps from the port registers' mean at FF.
+     - none
+     - None needed, if the crossing is the whole cause of row C's lateness
+       in T9.
+     - Release run 1.1: per-tap means not read once routed; the top's
+       registers spread 42.4 ps at SS and 39.7 ps at FF, the port
+       registers within 32.0 and 28.4 ps of their mean
+   * - R-48
+     - Joined by pin distance, about 1,010 flops of the east region go to
+       chains 6 and 7, 230 to 500 um from their bank's pin. Do the chains
+       stay balanced, and do the long hops hold?
+     - none
+     - None needed: each chain keeps an eighth of the top's flops, its exit
+       flop sits in a row C channel near the pin, and the long hops are
+       inside the top with the whole period for setup and buffered wire for
+       hold.
+     - Release run 1.1: top chains 0 to 7 of 4,777 flops each and chain
+       8 of 85, all shifting; 129 scan-hop hold buffers on the global route
+       (T9 115); hold met
+   * - R-49
+     - The Vt swap after routing may take a capturing register's clock
+       leaf buffer, and the buffer above it, to a faster flavour for a hold
+       miss. That clocks every register below them earlier (up to 17
+       leaves), which the tree's balance did not plan: their setup paths,
+       the hold paths they launch, and the spread and port-register figures
+       move by the swap's few ps.
+     - minor
+     - The swap stands only where no other endpoint falls under the hold
+       floor at FF, and goes back at SS where a register below it has setup
+       under the 15 ps margin; the clock report and sign-off read the
+       layout after it.
+     - Release run 1.1: two band 2 buffers to SLVT, ``entry[195]`` SI
+       from -0.8 to +5.3 ps at FF; setup below them 59.9 and 51.3 ps at SS
 
 Findings that need a layout
 ===========================

@@ -766,7 +766,9 @@ bank whose offset rises by 20 ps meets the 20 ps window at both corners only
 between -20 and 0 ps at SS, so row C's banks aim a further 21 ps early at
 the tree and on the global route, which puts them about 10 ps before the
 top's mean at SS once routed. Their register taps, which share the crossing,
-aim 8 ps early, the mean of the two banks' routed excess.
+aim 8 ps early, the mean of the two banks' routed excess. In the release run
+1.1 banks 6 and 7 stood 41.9 and 21.5 ps before the top's mean at SS, past
+the window, and 8.8 ps before and 2.9 ps after it at FF.
 
 The padding on the register side lies after the column point, so that the
 paths between a bank and the registers of its own column share the clock up
@@ -775,6 +777,16 @@ to the column point, about 320 ps unshared on each side, or 0.05 x 2 x 320
 x = 98 to 227 um, columns 0 and 1) share only the root with banks 2 and 5,
 about 415 ps unshared, or 41 ps. The tree of release 1.0 shared only its
 first branch point and cost about 65 ps.
+
+The routed layout's Vt swap leaves the tree as built but for one case:
+where a hold miss at FF has every cell of its data path at the slowest
+flavour already, the capturing register's leaf buffer, and then the buffer
+above it, go to a faster flavour, which clocks the registers below them a
+few ps earlier. Such a swap stands only where no other endpoint then falls
+under the hold floor at FF and no register below it has a setup path under
+the 15 ps margin at SS. In the release run 1.1 it took two band 2
+buffers from LVT to SLVT, above 17 leaves, for the scan path from
+``scan_in[1]`` into ``u_egress.entry[195]`` (-0.8 to +5.3 ps).
 
 Bank tree
 ~~~~~~~~~
