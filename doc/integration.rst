@@ -36,7 +36,7 @@ with 30 ps of setup and 8 ps of hold uncertainty on both clocks.
 The clocks' insertion delay from the ``clk`` and ``pclk`` pins to the
 registers, measured flat in the release run 1.1 (``make clock-report`` on
 its sign-off parasitics, midway between early and late arrival; the top is
-that of run T9), is as follows. Release 1.0's figures are beside the ones
+that of run T10), is as follows. Release 1.0's figures are beside the ones
 that changed. The port budgets below count from the mean arrival, so a die
 that times our ports against its own clock pin must add it.
 
@@ -51,40 +51,42 @@ that times our ports against its own clock pin must add it.
      - Skew at FF
      - 1.0, SS
    * - the top's ``clk`` registers
-     - 604.0 ps
-     - 76.2 ps
-     - 388.6 ps
-     - 72.3 ps
+     - 643.2 ps
+     - 42.4 ps
+     - 416.6 ps
+     - 39.7 ps
      - 654.2, 160.0 ps
    * - the top's ``clk`` port registers
-     - 600.2 ps
-     - 53.1 ps
-     - 384.2 ps
-     - 44.7 ps
+     - 634.2 ps
+     - 39.9 ps
+     - 407.8 ps
+     - 37.2 ps
      - 657.1, 88.7 ps
    * - the banks' ``clk`` pins
-     - 357.2 ps
-     - 30.9 ps
-     - 245.6 ps
-     - 37.9 ps
+     - 374.6 ps
+     - 27.4 ps
+     - 256.2 ps
+     - 11.9 ps
      - 18.7 ps skew
    * - every ``clk`` register, banks included
-     - 603.6 ps
-     - 85.0 ps
-     - 400.6 ps
-     - 83.5 ps
+     - 623.7 ps
+     - 83.3 ps
+     - 413.3 ps
+     - 57.0 ps
      - 660.9, 160.0 ps
    * - the ``pclk`` registers
-     - 72.5 ps
-     - 3.0 ps
-     - 43.4 ps
+     - 71.1 ps
+     - 3.2 ps
+     - 42.6 ps
      - 3.2 ps
      - 73.0, 3.0 ps
 
-Inside each bank the registers are clocked 246.4 ps at SS and 156.5 ps at FF
-after its ``clk`` pin on average, with 50.2 and 45.6 ps of skew. Banks 6 and
-7, in row C, are the latest: their registers' means are 612.3 and 619.8 ps
-at SS and 418.2 and 424.4 ps at FF, 30 to 36 ps after the top's mean at FF.
+Inside each bank the registers are clocked 246.7 ps at SS and 156.6 ps at FF
+after its ``clk`` pin on average, with 51.8 and 46.2 ps of skew. Banks 0 to
+5 have their registers' means at 623.3 to 626.1 ps at SS and 411.3 to
+413.7 ps at FF. Banks 6 and 7, in row C, lead the others by design: their
+means are 601.3 and 621.7 ps at SS and 407.8 and 419.5 ps at FF, so bank 6
+stands 41.9 ps before the top's mean at SS.
 
 ``rst_n`` (core) and ``presetn`` (APB) are active low and may be asserted
 asynchronously. They are released inside the block by a synchronizer in their
@@ -383,23 +385,24 @@ Sign-off status
 ===============
 
 Both levels are signed off in release 1.1: one ``make signoff`` at the
-release bars from a clean checkout of commit b212c8e rebuilt both levels and
-ended in ``SIGNOFF PASS`` for each. It reproduced the bank's run R6 and the
-top's run T9 exactly, and the figures below name those runs. T9 meets setup
-and hold at every corner in both modes (setup +16.9 ps at SS, hold +5.0 ps
-at FF), and flat timing across both levels is met (setup +16.9 ps at SS,
-hold +4.2 ps at FF in ``func`` and +5.0 ps in ``shift``). The bank port
-budgets hold at every placement, as given in the interface specification.
-Three targets of the release stand open (the spread of the top's registers
-at FF, banks 6 and 7 against the top's mean at FF, and 0.2 ps of the 10 ps
-spare at bank 7's ``scan_in[1]``); the README lists them with their causes.
+release bars from a clean checkout of commit 6514cb7 built both levels and
+ended in ``SIGNOFF PASS`` for each. The bank equals run R6 and the top is
+run T10, and the figures below name that run. T10 meets setup and hold at
+every corner in both modes (setup +17.7 ps at SS, hold +5.4 ps at FF), and
+flat timing across both levels is met (setup +16.4 ps at SS, hold +2.9 ps at
+FF in ``func`` and +6.5 ps in ``shift``). The bank port budgets hold at
+every placement, as given in the interface specification. Four targets of
+the release stand open (the banks against the top's mean at SS, setup before
+the routed Vt swap, the flat hold of 4 ps at FF, and the 10 ps spare at
+bank 7's ``ctl_mask[4]`` input minimum); the README lists them with their
+causes.
 
 Timing at the SRAM pins, power and IR drop rest on the SRAM's typical-only
 view and are estimates. The bump pitch (40 um a rail) is an assumption.
-In the release run 1.1 (run T9), sign-off's drop is 1.63%, under the top's
-2.0% share, although its solver still takes each bank's current at one node.
-The top's own cells read 0.83% and 0.86% (1.0: 0.95% and 1.03%), and summed
-with the bank's own drop 1.34% and 1.41%. With one bank at its peak window
-(75.84 mW) and its current drawn at its taps, both rails stay within 3% at
-every placement (VDD 1.59% and VSS 1.71% at worst, summed with the bank's
-own drop).
+In the release run 1.1 (run T10), sign-off's drop is 1.63% (VDD) and
+1.56% (VSS), under the top's 2.0% share, although its solver still takes
+each bank's current at one node. The top's own cells read 0.83% and 0.90%
+(1.0: 0.95% and 1.03%), and summed with the bank's own drop 1.34% and
+1.45%. With one bank at its peak window (75.84 mW) and its current drawn at
+its taps, both rails stay within 3% at every placement (VDD 1.59% and VSS
+1.71% at worst, summed with the bank's own drop).

@@ -665,8 +665,8 @@ lightest load and 143 ps at the 10 fF load. The top therefore gets 780 ps,
 and the bank keeps 190 ps after the 30 ps of uncertainty.
 
 The measured figures of the release run 1.1 (``make port-budgets`` in
-``make signoff`` from a clean checkout of commit b212c8e, on its sign-off
-netlists and parasitics, flat, mode ``func``; the top is that of run T9)
+``make signoff`` from a clean checkout of commit 6514cb7, on its sign-off
+netlists and parasitics, flat, mode ``func``; the top is that of run T10)
 meet the budgets at every placement. Release 1.1 asks for 10 ps to spare
 in every budget; every pin has it but one, below. The worst pin of each
 kind is named; an output's figure is the one with the least room to its
@@ -682,59 +682,60 @@ own budget.
      - Output max at SS (600; ``ctl_busy`` 780)
      - Bank's mean arrival at SS
    * - 0
-     - 564.0 (``wr_data[507]``)
-     - 36.1 (``scan_in[1]``)
-     - 432.4 (``out_valid``)
-     - 603.1 ps
+     - 538.3 (``wr_data[213]``)
+     - 35.4 (``scan_in[1]``)
+     - 460.5 (``out_valid``)
+     - 623.3 ps
    * - 1
-     - 447.9 (``wr_data[319]``)
-     - 37.3 (``scan_in[1]``)
-     - 384.1 (``out_valid``)
-     - 605.9 ps
+     - 444.7 (``wr_data[190]``)
+     - 36.1 (``scan_in[1]``)
+     - 385.8 (``out_valid``)
+     - 624.5 ps
    * - 2
-     - 573.0 (``wr_data[510]``)
-     - 37.2 (``scan_in[1]``)
-     - 460.2 (``out_valid``)
-     - 587.9 ps
+     - 563.6 (``wr_data[326]``)
+     - 35.5 (``scan_in[1]``)
+     - 468.8 (``out_valid``)
+     - 624.1 ps
    * - 3
-     - 557.6 (``wr_data[507]``)
-     - 36.5 (``scan_in[1]``)
-     - 371.4 (``out_valid``)
-     - 604.8 ps
+     - 540.8 (``scan_in[0]``)
+     - 35.3 (``scan_in[1]``)
+     - 406.7 (``out_valid``)
+     - 624.9 ps
    * - 4
-     - 431.2 (``wr_data[316]``)
-     - 37.0 (``scan_in[1]``)
-     - 256.2 (``out_valid``)
-     - 607.4 ps
+     - 451.7 (``wr_data[366]``)
+     - 36.3 (``wr_addr[36]``)
+     - 260.6 (``out_valid``)
+     - 626.1 ps
    * - 5
-     - 571.7 (``wr_data[142]``)
-     - 37.0 (``scan_in[1]``)
-     - 399.4 (``out_valid``)
-     - 587.7 ps
+     - 564.7 (``wr_data[283]``)
+     - 35.0 (``scan_in[1]``)
+     - 373.0 (``out_valid``)
+     - 624.0 ps
    * - 6
-     - 581.2 (``wr_addr[36]``)
-     - 35.2 (``scan_in[1]``)
-     - 416.6 (``out_valid``)
-     - 612.3 ps
+     - 583.7 (``wr_data[8]``)
+     - 35.4 (``scan_in[1]``)
+     - 363.4 (``out_valid``)
+     - 601.3 ps
    * - 7
-     - 541.4 (``wr_data[328]``)
-     - 34.8 (``scan_in[1]``)
-     - 337.7 (``out_valid``)
-     - 619.8 ps
+     - 572.4 (``wr_data[415]``)
+     - 26.6 (``ctl_mask[4]``)
+     - 290.7 (``out_valid``)
+     - 621.7 ps
 
-The closest input to its maximum is ``wr_addr[36]`` at bank 6 (581.2 ps of
-600 ps at SS, 18.8 ps to spare; release 1.0: ``wr_data[325]``, 596.8 ps),
-and the closest to the minimum ``scan_in[1]`` at bank 7 (34.8 ps at FF,
-9.8 ps to spare against the 10 asked), a scan hop into the bank. Every
-output keeps over 100 ps, and ``ctl_busy`` is nowhere the output with the
-least room. The banks' mean register arrivals lie within 32.1 ps of one
-another at SS (587.7 to 619.8 ps), banks 6 and 7 the latest, and the top's
-registers' mean is 604.0 ps. In T6 row C's banks were clocked 38 and 69 ps
-after the top's mean, which left bank 6's ``wr_data[117]`` at 24.9 ps
-against the 25 ps minimum at FF; the flow balances the banks' clk pins again
-on the global route, where the branches that cross row B read their routed
-length. The check names only the worst pin of each kind.
-
+The closest input to its maximum is ``wr_data[8]`` at bank 6 (583.7 ps of
+600 ps at SS, 16.3 ps to spare), and the closest to the minimum
+``ctl_mask[4]`` at bank 7 (26.6 ps at FF, 1.6 ps over the budget and 8.4 ps
+short of the 10 ps spare asked). That pin is driven by bank 7's mask
+register in the crossbar, which the row C 1 register tap clocks about
+29 ps before bank 7's registers' mean at FF, through one hold buffer and an
+inverter. Every output keeps over 100 ps, and ``ctl_busy`` is nowhere the
+output with the least room. The banks' mean register arrivals lie within
+24.8 ps of one another at SS (601.3 to 626.1 ps), bank 6 the earliest, and
+the top's registers' mean is 643.2 ps. In T6 row C's banks were clocked 38
+and 69 ps after the top's mean, which left bank 6's ``wr_data[117]`` at
+24.9 ps against the 25 ps minimum at FF; the flow balances the banks' clk
+pins again on the global route, where the branches that cross row B read
+their routed length. The check names only the worst pin of each kind.
 
 Scan ports
 ==========
