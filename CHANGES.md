@@ -4,31 +4,33 @@
 
 Release 1.1 replaces the top's clock tree with a distribution planned from
 the floorplan, and takes back the hold buffers, the area and the margin that
-the skew of 1.0's tree cost. The function does not change. Its figures come
-from the release run 1.1, one `make signoff JOBS=8 SIGNOFF_FLAGS=--release`
-from a clean checkout of commit b212c8e (record
-`runs/records/rel1.1-release-run.rst`), whose top equals run T9
-(`runs/records/t9-top-tap-trim-leads-spare.rst`); the first build of the
-plan is run T8 (`runs/records/t8-top-planned-clock.rst`). Both levels end
-in `SIGNOFF PASS` at the release bars. Three of the release's own targets
-are missed and stay open (README, Status): the spread of the top's
-registers at FF (72.3 ps against 60), banks 6 and 7 against the top's mean
-at FF (+29.6 and +35.8 ps against 20), and bank 7's `scan_in[1]` minimum
-(34.8 ps against 35).
+the skew of 1.0's tree cost. The function does not change but for the
+`SKEW` read's repair. Its figures come from the release run 1.1, one
+`make signoff JOBS=8 SIGNOFF_FLAGS=--release` from a clean checkout of
+commit 6514cb7 (record `runs/records/rel1.1-release-run.rst`), whose top is
+run T10 (`runs/records/t10-row-c-shared-crossing-scan-pins.rst`); the
+plan's earlier builds are runs T8 and T9, the latter also built by a first
+release run of b212c8e (`runs/records/rel1.1-first-release-run.rst`). Both
+levels end in `SIGNOFF PASS` at the release bars. Four of the release's
+own targets are missed and stay open (README, Status): the banks against
+the top's mean at SS (bank 6 -41.9 ps against 20), setup before the routed
+Vt swap (-66.9 ps against -15), the flat hold at FF (+2.9 ps against 4) and
+the input minimum's 10 ps spare (bank 7's `ctl_mask[4]`, 26.6 ps against
+35).
 
 | Figure (top) | 1.0 | 1.1 |
 |---|---|---|
-| Spread of the top's own registers, SS / FF | 160.0 / 120.7 ps | 76.2 / 72.3 ps |
-| Port registers from their mean, SS / FF | 70.1 / 50.1 ps | 31.8 / 32.7 ps |
-| Sign-off's port skew | 47.6 ps | 28.0 ps |
-| Banks' mean arrival against the top's, SS / FF | up to +19.5 / +26.6 ps | -16.3 to +15.8 / -2.6 to +35.8 ps |
-| Hold buffers (input port, scan hop, bank edge, other) | 6,785 (4,208, 1,610, 949, 18) | 1,750 (1,089, 115, 535, 11) |
-| Setup at SS before / after the routed Vt swap | -61.2 / +6.0 ps | -6.5 / +16.9 ps |
-| Hold at FF, top (sign-off) and flat | +2.9 ps, +4.2 ps | +5.0 ps, +4.2 ps |
-| Least room in a bank input budget, SS / input minimum at FF | 3.2 ps / 30.6 ps | 18.8 ps / 34.8 ps |
-| Cell area, cells | 4,852.9 um2, 37,914 | 4,406.4 um2, 31,582 |
-| Workload power | 343.95 mW | 340.5 mW |
-| SLVT share | 18.0% | 7.3% |
+| Spread of the top's own registers, SS / FF | 160.0 / 120.7 ps | 42.4 / 39.7 ps |
+| Port registers from their mean, SS / FF | 70.1 / 50.1 ps | 32.0 / 28.4 ps |
+| Sign-off's port skew | 47.6 ps | 17.0 ps |
+| Banks' mean arrival against the top's, SS / FF | up to +19.5 / +26.6 ps | -41.9 to -17.1 / -8.8 to +2.9 ps |
+| Hold buffers (input port, scan hop, bank edge, other) | 6,785 (4,208, 1,610, 949, 18) | 1,739 (1,171, 129, 409, 30) |
+| Setup at SS before / after the routed Vt swap | -61.2 / +6.0 ps | -66.9 / +17.7 ps |
+| Hold at FF, top (sign-off) and flat | +2.9 ps, +4.2 ps | +5.4 ps, +2.9 ps |
+| Least room in a bank input budget, SS / input minimum at FF | 3.2 ps / 30.6 ps | 16.3 ps / 26.6 ps |
+| Cell area, cells | 4,852.9 um2, 37,914 | 4,453.6 um2, 32,065 |
+| Workload power | 343.95 mW | 340.6 mW |
+| SLVT share | 18.0% | 7.4% |
 
 What changed:
 
@@ -41,14 +43,18 @@ What changed:
   (`flow/scripts/top_clock_plan.tcl`, `flow/scripts/top_clock_balance.tcl`).
   It replaces `flow/scripts/top_bank_clock.tcl` and its corrective rules
   (far-load buffers, leaf padding, padding at the tree's root). The banks
-  aim 20 ps before the goal at SS and the row C taps 36 ps, so that both
-  corners centre on the top's mean and the row C taps, whose feed crosses
-  row B, keep trims to give back.
-- On the global route the register taps and the banks' pins are trimmed
-  again in one incremental route; a bank later than its padding can give
-  back moves the others and the four register hubs instead
-  (`top_post_grt.tcl`).
-- The scan chains are linked again after the tree in the order of the clock
+  aim 20 ps before the goal at SS, so that both corners centre on the top's
+  mean. The row C register taps hang below the far buffer of their row C
+  bank and share its crossing of row B, and row C's banks aim a further
+  21 ps early after the tree and 12 ps on the global route, since their
+  crossing is wire that does not get faster at FF.
+- On the global route the banks' pins and then the register taps are
+  trimmed again in one incremental route; a bank later than its padding can
+  give back moves the others and the four register hubs instead, and a row
+  C tap follows its bank's padding (`top_post_grt.tcl`).
+- The top's flops join the scan chain of the bank whose `scan_in[0]` pin
+  is nearest, no longer the bank's centre (`flow/scripts/scan_stitch.tcl`),
+  and the chains are linked again after the tree in the order of the clock
   leaves, latest first, each ending on the flop nearest its exit
   (`flow/scripts/scan_leaf_order.tcl`).
 - Hold repair may take the delay cells HB1xp67 to HB4xp67 (RVT).
@@ -62,8 +68,34 @@ What changed:
   `g_port[0].u_port.finish_index[4]`, a 430 um broadcast into about 100
   registers per port). The locked bench passes unchanged, with 100% line and
   branch coverage and the mutants' default draw at 30 of 30 and 20 of 20.
+- RTL: a `SKEW` read returns the larger of the stored `MAX` and `CURRENT`
+  as `MAX`. The stored `MAX` follows `CURRENT` one edge late, so a read at
+  the edge after `CURRENT` stepped returned `MAX` one below it (about one
+  read in 120 when read back to back across chunk boundaries). The bench's
+  `+test=regs` now ends with back-to-back `SKEW` reads against a rising
+  `CURRENT`, at 18 `pclk` periods from 10.003 to 10.037 ns with and
+  without a `CLEAR` before each read, which fail on the RTL before the fix.
+- The routed layout's Vt swap (`flow/scripts/top_vt_eco.tcl`) skips a
+  path's top-level ports, and where a hold miss's data path is all at the
+  slowest flavour it takes the capturing register's clock buffers, the leaf
+  and then the one above it, to a faster flavour, if the endpoint gains and
+  no other endpoint falls under the floor; at SS the swap goes back where a
+  register below the buffer has setup under the margin.
+- The flow's tree and global-route stages rerun when
+  `flow/scripts/top_clock_balance_procs.tcl` changes, and both levels'
+  floorplans when sign-off's SDC procedures change; both were sourced
+  without being listed among the stages' inputs.
+- The interface specification and the integration notes give the core
+  reset's windows at the ports, the latencies of `SKEW`, `STATUS`, `IDLE`,
+  the credits, `CTRL` and an APB access, and the port rules that were open
+  (the specification's Pipeline and latency gives the bank's first
+  `out_valid` and the egress start).
 - `checks/hold_buffers.py` (`make hold-buffers`, a step of `make signoff`)
   counts the top's hold buffers by cause, at most 3,000.
+- The latency report ends a trace at a cell that drives nothing and lists
+  such cells; the clock report's port-register group holds the top's
+  registers alone, since each bank chain's exit flop now drives a
+  `scan_out` port over top wire.
 - `checks/slvt_share.py` reports utilization from standard cells and macros
   alone, with the physical-only cells in a column of their own.
 - `signoff/cre_top.toml` adds the goals `cell_area_um2` (at most 4,500) and
