@@ -1,5 +1,17 @@
 # Changes
 
+## After 1.1 (not released)
+
+- Tests only; the RTL, constraints and flow are those of 1.1. The top has
+  an extra bench, `tests/skew_tb.sv`, in which each enabled source in turn
+  is alone behind and alone ahead of the others under the masks 0xFF, 0xF0
+  and 0x0F, and `SKEW` must read the spread exactly. The main bench's
+  `SKEW` cases always had a source of 0 to 3 among the least advanced, so
+  it could not tell a spread that ignores sources 4 to 7. The sign-off
+  configuration runs the new bench in coverage and mutants outside a
+  release, and plants that fault (`skew_low_half`), which `make skew-bench`
+  must fail on.
+
 ## 1.1
 
 Release 1.1 replaces the top's clock tree with a distribution planned from

@@ -86,7 +86,7 @@ The project needs these tools on the machine, as installed there:
 
 - `signoff`, the project's sign-off command (`signoff help`). Only its `SIGNOFF PASS` signs a level off.
 - OpenROAD-flow-scripts in `$FLOW_HOME`, with OpenROAD, Yosys (with `read_slang`) and the ASAP7 platform.
-- Verilator (the bench, through `signoff`), Icarus Verilog (the four-state simulation), Python 3.
+- Verilator (the benches, through `signoff`), Icarus Verilog (the four-state simulation and `make skew-bench`), Python 3.
 - `rumur` (Debian package) for `make model`, which runs outside CI.
 
 ## Use
@@ -94,7 +94,8 @@ The project needs these tools on the machine, as installed there:
 The test command is `make ci`, which `.ci/run` calls. It runs, side by side,
 
 - `signoff run signoff/NAME.toml --only lock,design,bench` for both levels,
-- coverage at both levels and the mutants of the top's bench,
+- coverage at both levels and the mutants of the top's benches (the main
+  bench and the extra `SKEW` bench, `tests/skew_tb.sv`),
 - the flow of both levels through placement, `signoff run --early` on both
   placed databases, the floorplan and scan check (`flow/check_floorplan.py`)
   and the four-state simulation.
@@ -144,7 +145,7 @@ and the flow stages in `flow/flow.mk`.
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | the top-level bench and the SRAM model |
 | `model/` | the Python reference model and the rumur models |
-| `tests/` | reference vectors (`tests/cases/`) and unit tests of the lane and the bank |
+| `tests/` | reference vectors (`tests/cases/`), unit tests of the lane and the bank, the four-state bench, the top's extra `SKEW` bench (`skew_tb.sv`) and the planted faults of the sign-off configurations (`tests/faults/`) |
 | `constraints/` | SDC of each level, with the mode from `SIGNOFF_MODE` |
 | `flow/` | ORFS configurations and the project's hook scripts |
 | `signoff/` | sign-off configurations and the specification's limits |
@@ -167,6 +168,15 @@ Closed:
   level, all passing, with the throughput goals met, 100% line and branch
   coverage and the mutant bars met; its `+test=regs` ends with the
   back-to-back `SKEW` reads that fail on the RTL before the repair.
+- The top's extra bench `tests/skew_tb.sv` (one run, `+test=skew_sources`):
+  under the masks 0xFF, 0xF0 and 0x0F, each enabled source in turn is the
+  only one 3 chunks behind and then the only one 5 chunks ahead, and
+  `SKEW` must read exactly that spread as `CURRENT` and `MAX`. At commit
+  a904564 it passes on the RTL in Verilator (built by hand with the bench
+  build's options) and in Icarus (`make skew-bench`). The fault `skew_low_half` of the top's
+  configuration plants a final compare of the spread that takes its least
+  count from sources 0 to 3 alone, which the main bench passes; `make
+  skew-bench` fails on it (`signoff run --only faults` at a904564: 1 of 1).
 - Release 1.0 (tag v1.0): one `make signoff JOBS=6 SIGNOFF_FLAGS=--release`
   from a clean checkout of a89e06f ran every step in one go and passed
   (`runs/records/rel1.0-release-run.rst`).
@@ -260,6 +270,13 @@ Open:
   `ctl_busy`), and seed 2 leaves those that `runs/records/c1-coverage-and-mutants.rst`
   lists; that record gives for each why no port of the top changes or only
   `ctl_busy` does. Both draws meet the bars.
+- In the `SKEW` values that the main bench (locked) checks, source 0
+  leads and source 1 is among those behind: of the twelve changes that
+  give a compare of the `SKEW` spread the same input on both arms, it
+  passes on six, which the extra `SKEW` bench catches (`runs/records/c2-skew-compare-mutants.rst`, a probe by
+  hand at a904564). Outside a release the mutants check counts both
+  benches; at a release it counts the main bench alone, so a release
+  draw that falls on one of the six would count it as a survivor.
 - Scripts outside the flow and CI, kept in the tree:
   `flow/scripts/top_timing_eco.tcl` (a repair with incremental routing,
   out of the flow since 62424f5; it last ran in the flow at dde7552), and
