@@ -100,8 +100,9 @@ The test command is `make ci`, which `.ci/run` calls. It runs, side by side,
   placed databases, the floorplan and scan check (`flow/check_floorplan.py`)
   and the four-state simulation.
 
-It passed in 22 minutes on a clean clone of commit ea7c703 with an empty
-HOME (beside the release run's top flow), and CI passed it in 930 s on
+It passed in 30 minutes (1,825 s) on a clean clone of commit fa52ae7 with
+an empty HOME, with the extra `SKEW` bench in the top's coverage and
+mutants (22 minutes on ea7c703 before that bench), and CI passed it in 930 s on
 df9a91c, whose flow, RTL and constraints the release commit 6514cb7 carries
 (23 minutes on af59d2b for T9, 25 minutes on a89e06f in release 1.0).
 
@@ -171,9 +172,10 @@ Closed:
 - The top's extra bench `tests/skew_tb.sv` (one run, `+test=skew_sources`):
   under the masks 0xFF, 0xF0 and 0x0F, each enabled source in turn is the
   only one 3 chunks behind and then the only one 5 chunks ahead, and
-  `SKEW` must read exactly that spread as `CURRENT` and `MAX`. At commit
-  a904564 it passes on the RTL in Verilator (built by hand with the bench
-  build's options) and in Icarus (`make skew-bench`). The fault `skew_low_half` of the top's
+  `SKEW` must read exactly that spread as `CURRENT` and `MAX`. It passes
+  on the RTL in Verilator, in the top's coverage and mutants of the local
+  CI run of fa52ae7 (every run must pass there), and in Icarus (`make
+  skew-bench`, at a904564). The fault `skew_low_half` of the top's
   configuration plants a final compare of the spread that takes its least
   count from sources 0 to 3 alone, which the main bench passes; `make
   skew-bench` fails on it (`signoff run --only faults` at a904564: 1 of 1).
