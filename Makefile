@@ -9,7 +9,7 @@ LEVELS := cre_bank cre_top
 
 .PHONY: help vectors bench bench-bank bench-top mutants coverage coverage-bank coverage-top model early early-bank early-top floorplan-check four-state ci ci-function ci-bench ci-coverage ci-mutants ci-flow clean
 .PHONY: signoff signoff-bank signoff-top handoff flat-timing latency-report slvt-share scan-shift ir-sum ir-peak ir-top-cells
-.PHONY: port-budgets clock-report pin-order hold-buffers skew-bench
+.PHONY: port-budgets clock-report pin-order hold-buffers
 
 help:
 	@echo "make bench      lock, design and bench checks at both levels"
@@ -134,11 +134,6 @@ handoff:
 # Own checks
 four-state:
 	$(PYTHON) checks/four_state.py
-
-# The SKEW bench in Icarus, outside sign-off (sign-off runs it as an extra
-# bench of the top); the top's fault skew_low_half runs it
-skew-bench:
-	$(PYTHON) checks/skew_bench.py
 
 # Flat timing reads the netlists and parasitics that sign-off exported from
 # each level's final layout, so run signoff-bank and signoff-top first.

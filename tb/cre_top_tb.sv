@@ -29,6 +29,10 @@ module cre_top_tb;
   // STALL against the cycles seen at the ports, for one stretch without credit
   localparam int STALL_SLACK = 4;
 
+  // Chunks by which one source trails or leads the others in the SKEW cases
+  localparam int SKEW_BEHIND = 3;
+  localparam int SKEW_AHEAD = 5;
+
   // Clocks
   real clk_period = 1.0;
   real pclk_period = 10.0;
@@ -2073,6 +2077,49 @@ module cre_top_tb;
     apb_expect(ADDR_SKEW, 0);
   endtask
 
+  // SKEW with source t alone behind the other enabled sources, and then alone ahead of them, each time
+  // until they catch up
+  task automatic skew_one_source(logic [7:0] mask, int t);
+    int first;
+
+    apb_write(ADDR_CLEAR, 1);
+    first = egress_chunks;
+    paused[t] = 1;
+    start_streams(mask, egress_position, SKEW_BEHIND);
+    wait_sources();
+    wait_clk(30);
+    apb_expect(ADDR_SKEW, {16'(SKEW_BEHIND), 16'(SKEW_BEHIND)});
+    release_sources();
+    quiesce(first + SKEW_BEHIND);
+    apb_expect(ADDR_SKEW, {16'(SKEW_BEHIND), 16'd0});
+
+    apb_write(ADDR_CLEAR, 1);
+    first = egress_chunks;
+    for (int s = 0; s < SOURCES; s++) paused[s] = s != t;
+    start_streams(mask, egress_position, SKEW_AHEAD);
+    wait_sources();
+    wait_clk(30);
+    apb_expect(ADDR_SKEW, {16'(SKEW_AHEAD), 16'(SKEW_AHEAD)});
+    release_sources();
+    quiesce(first + SKEW_AHEAD);
+    apb_expect(ADDR_SKEW, {16'(SKEW_AHEAD), 16'd0});
+  endtask
+
+  // Each enabled source in turn the least and then the most advanced one, under the masks 0xFF, 0xF0 and
+  // 0x0F, so that every compare in the spread's tree has to pass either of its inputs
+  task automatic test_skew_sources();
+    logic [7:0] masks[3] = '{8'hFF, 8'hF0, 8'h0F};
+    foreach (masks[m]) begin
+      wait_idle();
+      write_mask(masks[m]);
+      wait_credits();
+      for (int t = 0; t < SOURCES; t++) if (masks[m][t]) skew_one_source(masks[m], t);
+      write_mask(8'h00);
+    end
+    apb_write(ADDR_CLEAR, 1);
+    apb_expect(ADDR_SKEW, 0);
+  endtask
+
   // Mixed random traffic with masks, gaps, stalls and dropped chunks
   task automatic test_random();
     logic [7:0] mask;
@@ -2169,6 +2216,7 @@ module cre_top_tb;
       "regs": begin
         test_regs();
         test_skew();
+        test_skew_sources();
       end
       "random": test_random();
       "activation": test_activation();

@@ -2,15 +2,15 @@
 
 ## After 1.1 (not released)
 
-- Tests only; the RTL, constraints and flow are those of 1.1. The top has
-  an extra bench, `tests/skew_tb.sv`, in which each enabled source in turn
-  is alone behind and alone ahead of the others under the masks 0xFF, 0xF0
-  and 0x0F, and `SKEW` must read the spread exactly. The main bench's
-  `SKEW` cases always had a source of 0 to 3 among the least advanced, so
-  it could not tell a spread that ignores sources 4 to 7. The sign-off
-  configuration runs the new bench in coverage and mutants outside a
-  release, and plants that fault (`skew_low_half`), which `make skew-bench`
-  must fail on.
+- Tests only; the RTL, constraints and flow are those of 1.1. The top's
+  bench (`tb/cre_top_tb.sv`) ends its `+test=regs` with each enabled source
+  in turn alone 3 chunks behind and then alone 5 chunks ahead of the others
+  under the masks 0xFF, 0xF0 and 0x0F, and `SKEW` must read the spread
+  exactly each time. Its earlier `SKEW` cases all had source 0 leading and
+  source 1 among those behind, so it could not tell a spread that takes its
+  least or most advanced source from one half of the compare tree. The
+  top's sign-off configuration plants such a spread (fault `skew_low_half`),
+  on which the bench must fail.
 
 ## 1.1
 
