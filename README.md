@@ -25,8 +25,9 @@ committed files: the bank equals R6 and the top is run T10 (record
 those runs. Both levels end in `SIGNOFF PASS` at the release bars (the bank
 28 checks, the top 29; nothing in `signoff/pending`) and every own check
 passes. Four of the release's own targets are missed and stay open
-(Status). The commits after 6514cb7 change only documents, run records
-and `runs/signoff.csv`.
+(Status). The commits after 6514cb7 change the top's bench and its
+sign-off fault (`CHANGES.md`, After 1.1), documents, run records and
+`runs/signoff.csv`; the RTL, constraints and flow are those of 6514cb7.
 
 | Target (release 1.1) | Specification | 1.1 (T10, release run) | First release run of 1.1 (T9) | 1.0 (T7) | Check |
 |---|---|---|---|---|---|
@@ -86,7 +87,7 @@ The project needs these tools on the machine, as installed there:
 
 - `signoff`, the project's sign-off command (`signoff help`). Only its `SIGNOFF PASS` signs a level off.
 - OpenROAD-flow-scripts in `$FLOW_HOME`, with OpenROAD, Yosys (with `read_slang`) and the ASAP7 platform.
-- Verilator (the benches, through `signoff`), Icarus Verilog (the four-state simulation and `make skew-bench`), Python 3.
+- Verilator (the benches, through `signoff`), Icarus Verilog (the four-state simulation), Python 3.
 - `rumur` (Debian package) for `make model`, which runs outside CI.
 
 ## Use
@@ -94,8 +95,7 @@ The project needs these tools on the machine, as installed there:
 The test command is `make ci`, which `.ci/run` calls. It runs, side by side,
 
 - `signoff run signoff/NAME.toml --only lock,design,bench` for both levels,
-- coverage at both levels and the mutants of the top's benches (the main
-  bench and the extra `SKEW` bench, `tests/skew_tb.sv`),
+- coverage at both levels and the mutants of the top's bench,
 - the flow of both levels through placement, `signoff run --early` on both
   placed databases, the floorplan and scan check (`flow/check_floorplan.py`)
   and the four-state simulation.
@@ -146,7 +146,7 @@ and the flow stages in `flow/flow.mk`.
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | the top-level bench and the SRAM model |
 | `model/` | the Python reference model and the rumur models |
-| `tests/` | reference vectors (`tests/cases/`), unit tests of the lane and the bank, the four-state bench, the top's extra `SKEW` bench (`skew_tb.sv`) and the planted faults of the sign-off configurations (`tests/faults/`) |
+| `tests/` | reference vectors (`tests/cases/`), unit tests of the lane and the bank, the four-state bench and the planted faults of the sign-off configurations (`tests/faults/`) |
 | `constraints/` | SDC of each level, with the mode from `SIGNOFF_MODE` |
 | `flow/` | ORFS configurations and the project's hook scripts |
 | `signoff/` | sign-off configurations and the specification's limits |
@@ -167,18 +167,21 @@ Closed:
   and the `SKEW` read, which returns the larger of the stored `MAX` and
   `CURRENT` as `MAX` (commit f9950bb). The bench has twelve runs at each
   level, all passing, with the throughput goals met, 100% line and branch
-  coverage and the mutant bars met; its `+test=regs` ends with the
-  back-to-back `SKEW` reads that fail on the RTL before the repair.
-- The top's extra bench `tests/skew_tb.sv` (one run, `+test=skew_sources`):
-  under the masks 0xFF, 0xF0 and 0x0F, each enabled source in turn is the
-  only one 3 chunks behind and then the only one 5 chunks ahead, and
-  `SKEW` must read exactly that spread as `CURRENT` and `MAX`. It passes
-  on the RTL in Verilator, in the top's coverage and mutants of the local
-  CI run of fa52ae7 (every run must pass there), and in Icarus (`make
-  skew-bench`, at a904564). The fault `skew_low_half` of the top's
-  configuration plants a final compare of the spread that takes its least
-  count from sources 0 to 3 alone, which the main bench passes; `make
-  skew-bench` fails on it (`signoff run --only faults` at a904564: 1 of 1).
+  coverage and the mutant bars met. The top's `+test=regs` checks the
+  back-to-back `SKEW` reads that fail on the RTL before the repair, and
+  ends with each enabled source in turn alone 3 chunks behind and then
+  alone 5 chunks ahead of the others under the masks 0xFF, 0xF0 and 0x0F,
+  with `SKEW` read exactly each time. With that case, `signoff run
+  signoff/cre_top.toml --only lock,design,bench,coverage,mutants` passes at
+  commit ed5aa79: twelve runs, 100% of 823 lines and 264 branches, mutants
+  30 of 30 and 20 of 20 at seed 1.
+- The fault `skew_low_half` of the top's configuration plants a final
+  compare of the `SKEW` spread that takes its least count from sources 0
+  to 3 alone; the main bench's `regs` run fails on it (`signoff run --only
+  faults` at ed5aa79: 1 of 1). With each of the twelve changes that give a
+  compare of the spread the same input on both arms planted, the main
+  bench fails (`runs/records/c2-skew-compare-mutants.rst`, a probe by hand
+  at ed5aa79).
 - Release 1.0 (tag v1.0): one `make signoff JOBS=6 SIGNOFF_FLAGS=--release`
   from a clean checkout of a89e06f ran every step in one go and passed
   (`runs/records/rel1.0-release-run.rst`).
@@ -272,13 +275,6 @@ Open:
   `ctl_busy`), and seed 2 leaves those that `runs/records/c1-coverage-and-mutants.rst`
   lists; that record gives for each why no port of the top changes or only
   `ctl_busy` does. Both draws meet the bars.
-- In the `SKEW` values that the main bench (locked) checks, source 0
-  leads and source 1 is among those behind: of the twelve changes that
-  give a compare of the `SKEW` spread the same input on both arms, it
-  passes on six, which the extra `SKEW` bench catches (`runs/records/c2-skew-compare-mutants.rst`, a probe by
-  hand at a904564). Outside a release the mutants check counts both
-  benches; at a release it counts the main bench alone, so a release
-  draw that falls on one of the six would count it as a survivor.
 - Scripts outside the flow and CI, kept in the tree:
   `flow/scripts/top_timing_eco.tcl` (a repair with incremental routing,
   out of the flow since 62424f5; it last ran in the flow at dde7552), and
