@@ -100,11 +100,11 @@ The test command is `make ci`, which `.ci/run` calls. It runs, side by side,
   placed databases, the floorplan and scan check (`flow/check_floorplan.py`)
   and the four-state simulation.
 
-It passed in 30 minutes (1,825 s) on a clean clone of commit fa52ae7 with
-an empty HOME, with the extra `SKEW` bench in the top's coverage and
-mutants (22 minutes on ea7c703 before that bench), and CI passed it in 930 s on
-df9a91c, whose flow, RTL and constraints the release commit 6514cb7 carries
-(23 minutes on af59d2b for T9, 25 minutes on a89e06f in release 1.0).
+It passed in 41 minutes (2,475 s) on a clean clone of commit 7e3ec0e with
+an empty HOME, run at the lowest priority beside a detailed route of the
+top on eight threads, and CI passed it in 930 s on df9a91c, whose flow,
+RTL and constraints the release commit 6514cb7 carries (23 minutes on
+af59d2b for T9, 25 minutes on a89e06f in release 1.0).
 
 `make signoff` builds both levels to GDS (in the release run 1.1 the bank
 took 34 minutes with its views and the top 1 hour 29 minutes on eight threads;
@@ -174,7 +174,13 @@ Closed:
   with `SKEW` read exactly each time. With that case, `signoff run
   signoff/cre_top.toml --only lock,design,bench,coverage,mutants` passes at
   commit ed5aa79: twelve runs, 100% of 823 lines and 264 branches, mutants
-  30 of 30 and 20 of 20 at seed 1.
+  30 of 30 and 20 of 20 at seed 1. The same bench passes `signoff run
+  --only gatesim` at 7e3ec0e, all 24 runs from three random starts and from
+  all ones, on the top's synthesised and final netlists of release 1.1,
+  rebuilt by `make top-route` from the flow, RTL and constraints of
+  6514cb7; that rebuild repeated T10's global-route gate (setup +0.2 ps,
+  hold 15.0 ps) and its Vt swap (40 swaps, setup +15.1 ps) to the last
+  digit.
 - The fault `skew_low_half` of the top's configuration plants a final
   compare of the `SKEW` spread that takes its least count from sources 0
   to 3 alone; the main bench's `regs` run fails on it (`signoff run --only
